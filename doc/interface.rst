@@ -1,0 +1,341 @@
+Dibbler-SHF interface
+=====================
+
+Dibbler-SHF takes a command that names eight consecutive accumulator registers, reads them over two register-file read ports, rewrites the 16x16 FP32 fragment that they hold as BF16 or FP8 (E4M3) operand registers, and sends those to the matrix engine's operand collector. This page gives everything that can be seen at the ports and ring registers, so that you can verify the block from it. Cycles are cycles of ``clk``. "In cycle n" means the value sampled at the rising edge that ends cycle n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - west
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - west
+     - core reset, active low, asynchronous to ``clk``
+   * - ``ring_clk``
+     - in
+     - west
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - west
+     - ring reset, active low, asynchronous to ``ring_clk``
+   * - ``cmd_valid``
+     - in
+     - south
+     - command valid
+   * - ``cmd_ready``
+     - out
+     - south
+     - command ready, registered
+   * - ``cmd_data[63:0]``
+     - in
+     - south
+     - command (see Commands)
+   * - ``rf0_req``, ``rf1_req``
+     - out
+     - south
+     - read request of port 0 and port 1, registered
+   * - ``rf0_addr[7:0]``, ``rf1_addr[7:0]``
+     - out
+     - south
+     - register requested, registered
+   * - ``rf0_gnt``, ``rf1_gnt``
+     - in
+     - south
+     - grant, arrives 400 ps into the cycle
+   * - ``rf0_rvalid``, ``rf1_rvalid``
+     - in
+     - south
+     - read data valid, exactly two cycles after the grant
+   * - ``rf0_rdata[1023:0]``, ``rf1_rdata[1023:0]``
+     - in
+     - south
+     - read data; lane l in bits 32l+31 to 32l
+   * - ``opd_valid``
+     - out
+     - north
+     - operand register valid, registered
+   * - ``opd_data[1023:0]``
+     - out
+     - north
+     - operand register (see Operand registers)
+   * - ``opd_tag[7:0]``
+     - out
+     - north
+     - tag of the command
+   * - ``opd_index[1:0]``
+     - out
+     - north
+     - index of the operand register within its fragment
+   * - ``opd_last``
+     - out
+     - north
+     - last operand register of the fragment
+   * - ``opd_credit``
+     - in
+     - north
+     - one operand credit returned in each cycle in which it is high
+   * - ``ring_in_valid``
+     - in
+     - west
+     - ring packet valid, on ``ring_clk``
+   * - ``ring_in_data[31:0]``
+     - in
+     - west
+     - ring packet
+   * - ``ring_out_valid``
+     - out
+     - west
+     - ring packet valid, registered on ``ring_clk``
+   * - ``ring_out_data[31:0]``
+     - out
+     - west
+     - ring packet, registered on ``ring_clk``
+   * - ``scan_mode``
+     - in
+     - west
+     - scan mode; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - west
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in[17:0]``
+     - in
+     - west
+     - scan chain inputs
+   * - ``scan_out[17:0]``
+     - out
+     - west
+     - scan chain outputs, held at 0 while ``scan_mode`` is 0
+
+Commands
+--------
+
+A command is taken in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high. ``cmd_data`` must be stable while ``cmd_valid`` is high and ``cmd_ready`` is low, and ``cmd_valid`` must not fall before the command is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``base``
+     - first accumulator register; register r of the fragment is ``base + r`` modulo 256
+   * - 9:8
+     - ``layout``
+     - 0 lane-preserving pack, 1 K-major pack; 2 and 3 are reserved and run as 0
+   * - 11:10
+     - ``profile``
+     - format profile (see Ring registers)
+   * - 19:12
+     - ``tag``
+     - returned on ``opd_tag`` with every operand register of the fragment
+   * - 63:20
+     - reserved
+     - ignored
+
+The format profile is sampled when the command is taken, so a later profile write never changes an accepted command. Commands complete in the order in which they are taken. The block accepts commands while it holds fewer than four that have not started, so a steady stream of commands never stalls the read ports.
+
+``cmd_ready`` is low while the core is in reset, until the core holds all four format profiles after a core or ring reset (see Resets), and from a BIST start until the march has ended.
+
+Fragment and groups
+-------------------
+
+Lane l (0 to 31) of fragment register r (0 to 7) holds element C[2r + l div 16][l mod 16]. Group g (0 to 3) is registers 2g and 2g + 1, that is rows 4g to 4g + 3. Input element e (0 to 63) of group g is C[4g + e div 16][e mod 16], which is lane (e mod 32) of register 2g + e div 32.
+
+Read ports
+----------
+
+Port 0 reads the even registers and port 1 the odd ones. For each command, port 0 requests ``base + 2g`` and port 1 requests ``base + 2g + 1`` for g = 0, 1, 2, 3 in that order, and the commands follow each other in order.
+
+A request is accepted in a cycle in which ``rfN_req`` and ``rfN_gnt`` are both high. The register file drives ``rfN_rvalid`` high with the register's data exactly two cycles after each accepted request, and at no other time. The register file can grant in any cycle in which the request is high. The block can withdraw a request that has not been granted, and ``rfN_addr`` names the register requested in each cycle in which ``rfN_req`` is high.
+
+The ports advance together by group. A port never requests group h + 1 before the other port has been granted group h. With both ports granted in every cycle, enough credits and commands waiting, both requests stay high in every cycle, so one group is granted every cycle and one fragment every four cycles.
+
+The block holds its requests low while more than four groups are granted on at least one port and not yet read from staging. This is the limit on groups in flight. It also removes any lag between writes and reads that a credit stall leaves: once credits are available again, reads return to one group behind writes within 8 cycles, and every later group that meets no contention leaves with the nominal latency.
+
+Layouts and operand registers
+-----------------------------
+
+Each output group is built from one input group. Output element o (0 to 63) of a group is input element ``select[o]`` of the same group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - ``layout``
+     - Name
+     - ``select[o]``
+   * - 0
+     - lane-preserving pack
+     - o
+   * - 1
+     - K-major pack
+     - 16 (o mod 4) + o div 4
+
+The K-major pack places the four K values of each column n next to each other (output element 4n + k holds row 4g + k, column n), as the next multiply's B operand needs.
+
+A BF16 fragment leaves as four operand registers, index 0 to 3, and register i holds output group i with output element o in ``opd_data`` bits 16o + 15 to 16o. An FP8 fragment leaves as two operand registers, index 0 and 1, and register j holds output group 2j in bytes 0 to 63 and output group 2j + 1 in bytes 64 to 127, with byte b in bits 8b + 7 to 8b. ``opd_last`` is high with index 3 in BF16 and index 1 in FP8. Operand registers leave in order of index, and fragments in command order.
+
+Conversion
+----------
+
+Every element is converted from FP32 with round to nearest, ties to even. ``saturate`` is a field of the format profile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Input
+     - BF16
+     - E4M3
+   * - NaN
+     - sign kept, 0x7FC0
+     - sign kept, 0x7F
+   * - infinity
+     - saturate: largest finite (0x7F7F), else infinity (0x7F80), sign kept
+     - saturate: 448 (0x7E), else NaN (0x7F), sign kept
+   * - finite, rounds above the largest finite
+     - as infinity
+     - as infinity
+   * - finite, otherwise
+     - rounded, subnormal results kept
+     - rounded, subnormal results kept
+
+For BF16 a finite input rounds by adding ``bit 15 & (bit 16 | bits 14 to 0 not all zero)`` to bits 31 to 16. A result whose exponent becomes all ones rounds above the largest finite. FP32 subnormal inputs give BF16 subnormals or zero.
+
+E4M3 has a bias of 7, no infinity, NaN as 0x7F or 0xFF, largest finite 448 and smallest subnormal 2^-9. A finite input is rounded to the E4M3 grid with an unbounded exponent range above, and the result rounds above the largest finite when it exceeds 448. So 464 rounds to 448, and anything larger overflows. Results below the normal range are rounded to multiples of 2^-9, and a zero result keeps the input's sign.
+
+Flow control and credits
+------------------------
+
+After a core reset the block holds 16 operand credits. It needs one credit for each BF16 operand register and one for each FP8 operand register, and reserves it when it reads the group (for FP8, the even group of the pair) from staging. Each cycle in which ``opd_credit`` is high returns one credit. The block never has more operand registers outstanding than credits, so ``opd_valid`` is never held back and the collector must accept every operand register. The collector must return exactly one credit for each operand register that it has taken, and never more than 16 in all.
+
+From the read of a group to the earliest reuse of its credit takes 7 cycles when the collector returns the credit in the cycle after it takes the operand register, so full rate needs at least 7 credits, and each extra cycle of the collector needs one more.
+
+Latency
+-------
+
+The latency of a fragment is the number of cycles from the last cycle in which ``rf0_rvalid`` or ``rf1_rvalid`` is high with one of its registers to the cycle in which its ``opd_last`` is high. It is 7 cycles with no contention, against a limit of 11. A fragment meets no contention when all its groups find a credit, no earlier group is waiting in staging, and its two ports' grants of each group fall in the same cycle.
+
+Ring
+----
+
+The ring is a daisy chain of nodes on ``ring_clk``. Each packet is one 32-bit word, carried in one cycle in which ``ring_in_valid`` is high. The block passes every packet on with a delay of one ``ring_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``response``
+     - 0 request, 1 response
+   * - 30
+     - ``write``
+     - 1 write, 0 read
+   * - 29:24
+     - ``hop``
+     - nodes still to pass before the target
+   * - 23:16
+     - ``address``
+     - register address
+   * - 15:0
+     - ``data``
+     - write data, or read data in a response
+
+A request with ``hop`` 0 is for this block. The block performs the access and sends on, in the packet's place, a response with ``response`` 1, the same ``write``, ``hop`` and ``address``, and as ``data`` the register's value for a read or the written data for a write. A request with ``hop`` above 0 is sent on with ``hop`` one lower. A response is sent on unchanged. Cycles without ``ring_in_valid`` give cycles without ``ring_out_valid``.
+
+Ring registers
+--------------
+
+Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - Address
+     - Name
+     - Reset
+     - Function
+   * - 0x00 to 0x03
+     - ``PROFILE0`` to ``PROFILE3``
+     - 0x0002
+     - bit 0 ``format`` (0 BF16, 1 E4M3), bit 1 ``saturate``
+   * - 0x04
+     - ``BIST_CONTROL``
+     - 0x0000
+     - write with bit 0 set starts the BIST; reads 0
+   * - 0x05
+     - ``BIST_STATUS``
+     - 0x0000
+     - bits 2 to 0: 0 idle, 1 waiting, 2 running, 3 passed, 4 failed
+   * - 0x08
+     - ``GRANT_WAIT``
+     - 0x0000
+     - cycles in which a read port requests and is not granted
+   * - 0x09
+     - ``CREDIT_WAIT``
+     - 0x0000
+     - cycles in which a staged group is ready to be read and no credit is held
+   * - 0x0A
+     - ``SET_WAIT``
+     - 0x0000
+     - cycles in which a staged group is ready and waits because its set is being written
+   * - 0x0B
+     - ``COMMAND_WAIT``
+     - 0x0000
+     - cycles in which ``cmd_valid`` is high and ``cmd_ready`` is low
+
+The four wait counters count core cycles, stop at 0xFFFF, are cleared by a core reset and by any write to them, and read through the ring up to 2 us behind the core. ``GRANT_WAIT`` counts a cycle once when either port or both wait.
+
+A profile write takes effect in the core at most 1 us after its response leaves the ring. A command taken earlier can use either value. Reads of ``BIST_STATUS`` also lag the core by up to 2 us.
+
+BIST
+----
+
+A write of ``BIST_CONTROL`` with bit 0 set starts the memory BIST unless it is already waiting or running, in which case the write is ignored. The status becomes waiting, and ``cmd_ready`` falls at most 1 us after the write's response. Commands taken before ``cmd_ready`` falls complete normally, and all their operand registers leave with correct data. When the block is idle (no command waiting, no read return due, nothing staged and the output pipeline empty), the status becomes running and a march test runs on all 16 SRAM macros at once. It takes at most 2,000 cycles. The status then becomes passed or failed, and ``cmd_ready`` rises again. The march overwrites the staging banks, which hold nothing that a command needs at that point. A core reset ends the BIST and returns the status to idle.
+
+Resets
+------
+
+Both resets are asserted asynchronously and synchronized in their own domain before they reach any register, so every register of a domain enters and leaves reset on the same edge. While ``scan_mode`` is 1 the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Reset
+     - Minimum
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - Clears the command queue, scheduler, staging state, output pipeline, credits (back to 16), wait counters and BIST status. Read data due from requests granted before or during the reset is ignored. After release, the core asks the ring side for all four profiles, and ``cmd_ready`` stays low until they have arrived (within 2 us).
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - Returns the profiles to their reset value and clears the ring node. The core sees the ring reset within 4 ``clk`` cycles of ``ring_rst_n`` falling and drops ``cmd_ready``. After release, the ring side sends all four profiles again, and ``cmd_ready`` returns once they have arrived (within 2 us). Commands taken before the core saw the reset keep the profiles they were taken with.
+   * - both
+     - both minimums
+     - Both effects. The resets can be asserted and released in either order and at any phase of each other.
+
+While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. Neither reset accepts a transfer behind it.
+
+The operand collector must be reset together with ``rst_n``: its operand queue and its credit return must both be empty when ``rst_n`` rises, because the block then holds 16 credits. ``opd_credit`` is ignored while the core is in reset.
+
+The register file must not return read data for requests granted before a core reset once ``rst_n`` has risen again. The minimum reset length covers the two-cycle read return with margin.
