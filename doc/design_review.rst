@@ -1,0 +1,89 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design work, by reading and arithmetic, for ordinary operation at full rate, limits and mode changes, and budgets. A second reading of the plan added cases 11 to 15. Each case below was worked through the plan step by step. The table gives the failing case, its severity, the fix now in :doc:`specification` and :doc:`interface`, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Port 1 misses one grant, then both ports are granted every cycle. Port 0 runs a group ahead, both sets are written at every edge and no group can ever be read.
+     - high
+     - The ports advance together by group. A port asks for group g + 1 only after the other port's grant of group g.
+     - ``grants`` (one-cycle denial on each port, random grants)
+   * - 2
+     - Eight credits leave one cycle of margin on the 7-cycle credit loop, so spending two spare stages drops BF16 below full rate.
+     - high
+     - 16 credits, derived from the loop, with the counter in the read sequencer and the pulse registered at the north pin.
+     - ``workload`` (registered collector model, no credit stall in steady state)
+   * - 3
+     - Three one-cycle credit hold-backs leave a lag of 7 groups that never shrinks, and later uncontended fragments take 13 cycles.
+     - medium
+     - The scheduler holds its requests while more than four groups are in flight, so the lag returns to one group within 8 cycles.
+     - ``credits``
+   * - 4
+     - A BIST start one cycle after two grants collides with writes that cannot wait, and the march overwrites accepted commands' slots.
+     - high
+     - A start drops ``cmd_ready``, and the march begins only when the block is idle.
+     - ``bist_traffic``
+   * - 5
+     - After a core reset alone the core converts with reset-value profiles while the ring shows E4M3.
+     - medium
+     - After a core reset the core asks for all four profiles again and keeps ``cmd_ready`` low until they arrive.
+     - ``core_reset``
+   * - 6
+     - A synchronously reset register behind a clock gate never sees its reset, because the gate's enable is low during reset.
+     - medium
+     - Every gated register that resets has the reset in its gate's enable.
+     - four-state Icarus run (``tests/xcheck``)
+   * - 7
+     - A window below 64 cannot see a whole group, so every group would need two passes.
+     - medium
+     - ``WINDOW`` is 64, and the first synthesis records the cell count.
+     - first synthesis at both levels, recorded in the run records
+   * - 8
+     - Eight 48 um tiles with 6 um channels starting east of the keep-out overflow the 480 um row once a second crossbar stage is added.
+     - medium
+     - Channels of about 4 um, each SRAM block under its own four tiles, room left for a second stage, outline locked after the spare stages are decided.
+     - first tile and top placements, floorplan check in CI
+   * - 9
+     - The static drop over the SRAM blocks, at twice the block's mean power density, exceeds the top's 1.9% share with thin top straps.
+     - medium
+     - Wide M8 and M9 straps of both nets over at least 30% of each layer, most over the SRAM blocks.
+     - first grid run with the IR analysis fed at the bump landings
+   * - 10
+     - A 22 um SRAM pin channel needs 96% of its M3 and M5 tracks before straps and buffers.
+     - medium
+     - Pin channels of about 35 um, with write data free to run over the macros on M5 and M7.
+     - congestion map of the first top-level global route
+   * - 11
+     - A BIST start with a fragment half read and a second command queued stops the requests, so the first command never finishes, the queue never empties and the block hangs in the waiting state.
+     - high
+     - A start drops only ``cmd_ready``. Accepted commands are still requested and completed, and the march begins when the block is idle.
+     - ``bist_traffic``
+   * - 12
+     - Of the two stall recoveries the plan allowed, choosing each group's set at its grant removes the conflicts but not the lag, so every later fragment takes 12 cycles.
+     - high
+     - Only the in-flight limit is built. Requests are held low until reads are back to one group behind.
+     - ``credits`` (5-cycle hold-back with both ports granted)
+   * - 13
+     - A core reset alone while the collector holds six operands gives the block 16 credits against 10 free entries, or 22 credits if the old ones return.
+     - high
+     - The collector's queue and credit return are reset with ``rst_n`` and must be empty at release, and ``opd_credit`` is ignored in reset.
+     - ``core_reset`` (collector model reset with the block)
+   * - 14
+     - A reset asserted asynchronously reaches synchronous resets and clock-gate enables inside their setup window, so registers clear on different edges and a gate can glitch.
+     - medium
+     - Each reset is synchronized for assertion as well as release before it reaches any register, and the minimum lengths include the synchronizer.
+     - sign-off's crossings check (the raw reset reaches only synchronizers) and setup and hold on the synchronized reset
+   * - 15
+     - After a ring reset alone the core keeps converting with its old copy of a profile that the ring has returned to its reset value.
+     - medium
+     - The core sees the ring reset through a synchronizer, drops ``cmd_ready``, and asks for all four profiles again.
+     - ``ring_reset``
