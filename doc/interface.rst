@@ -215,9 +215,9 @@ Every element is converted from FP32 with round to nearest, ties to even. ``satu
      - rounded, subnormal results kept
      - rounded, subnormal results kept
 
-For BF16 a finite input rounds by adding ``bit 15 & (bit 16 | bits 14 to 0 not all zero)`` to bits 31 to 16. A result whose exponent becomes all ones rounds above the largest finite. FP32 subnormal inputs give BF16 subnormals or zero.
+For BF16 a finite input rounds by adding ``bit 15 & (bit 16 | bits 14 to 0 not all zero)`` to bits 31 to 16. A result whose exponent becomes all ones rounds above the largest finite. FP32 subnormal inputs give BF16 subnormals, zero or the smallest normal.
 
-E4M3 has a bias of 7, no infinity, NaN as 0x7F or 0xFF, largest finite 448 and smallest subnormal 2^-9. A finite input is rounded to the E4M3 grid with an unbounded exponent range above, and the result rounds above the largest finite when it exceeds 448. So 464 rounds to 448, and anything larger overflows. Results below the normal range are rounded to multiples of 2^-9, and a zero result keeps the input's sign.
+E4M3 has a bias of 7, no infinity, NaN as 0x7F or 0xFF (the sign kept), largest finite 448 and smallest subnormal 2^-9. A finite input is rounded to the E4M3 grid with an unbounded exponent range above, and the result rounds above the largest finite when it exceeds 448. So 464 rounds to 448, and anything larger overflows. Results below the normal range are rounded to multiples of 2^-9, and a zero result keeps the input's sign.
 
 Flow control and credits
 ------------------------
