@@ -188,12 +188,12 @@ Each output group is built from one input group. Output element o (0 to 63) of a
 
 The K-major pack places the four K values of each column n next to each other (output element 4n + k holds row 4g + k, column n), as the next multiply's B operand needs.
 
-A BF16 fragment leaves as four operand registers, index 0 to 3, and register i holds output group i with output element o in ``opd_data`` bits 16o + 15 to 16o. An FP8 fragment leaves as two operand registers, index 0 and 1, and register j holds output group 2j in bytes 0 to 63 and output group 2j + 1 in bytes 64 to 127, with byte b in bits 8b + 7 to 8b. ``opd_last`` is high with index 3 in BF16 and index 1 in FP8. Operand registers leave in order of index, and fragments in command order.
+A BF16 fragment leaves as four operand registers, index 0 to 3, and register i holds output group i with output element o in ``opd_data`` bits 16o + 15 to 16o. An FP8 fragment leaves as two operand registers, index 0 and 1, and register j holds output group 2j in bytes 0 to 63 and output group 2j + 1 in bytes 64 to 127, with byte b in bits 8b + 7 to 8b. ``opd_last`` is high with index 3 in BF16 and index 1 in FP8. Operand registers leave in order of index, and fragments in command order. ``opd_data``, ``opd_tag``, ``opd_index`` and ``opd_last`` are defined only in cycles in which ``opd_valid`` is high.
 
 Conversion
 ----------
 
-Every element is converted from FP32 with round to nearest, ties to even. ``saturate`` is a field of the format profile.
+Every element is converted from FP32 with round to nearest, ties to even. ``saturate`` is a field of the format profile. The codes in the table are magnitudes, and the result carries the input's sign in its top bit (a negative NaN gives 0xFFC0 in BF16 and 0xFF in E4M3).
 
 .. list-table::
    :header-rows: 1
