@@ -264,7 +264,7 @@ A request with ``hop`` 0 is for this block. The block performs the access and se
 Ring registers
 --------------
 
-Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
+Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. ``BIST_STATUS`` is read-only and ignores writes. ``ring_out_data`` is defined only in cycles in which ``ring_out_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,9 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bit
 
 The four wait counters count core cycles, stop at 0xFFFF, are cleared by a core reset and by any write to them, and read through the ring up to 2 us behind the core. ``GRANT_WAIT`` counts a cycle once when either port or both wait.
 
-A profile write takes effect in the core at most 1 us after its response leaves the ring. A command taken earlier can use either value. Reads of ``BIST_STATUS`` also lag the core by up to 2 us.
+A profile write takes effect in the core at most 1 us after its response leaves the block. A command taken earlier can use either value. Reads of ``BIST_STATUS`` also lag the core by up to 2 us. After a ring reset alone, ``BIST_STATUS`` and the wait counters read 0 until the next copy from the core, within 2 us. A clear and a counted cycle that meet in the same cycle leave the counter at 0.
+
+A BIST start or counter clear that is written while either reset is asserted, or whose crossing to the core is under way when either reset is asserted, is lost. A profile write in the same position is not lost in effect, because after either reset the core receives all four profiles again.
 
 BIST
 ----
