@@ -165,7 +165,7 @@ A request is accepted in a cycle in which ``rfN_req`` and ``rfN_gnt`` are both h
 
 The ports advance together by group. A port never requests group h + 1 before the other port has been granted group h. With both ports granted in every cycle, enough credits and commands waiting, both requests stay high in every cycle, so one group is granted every cycle and one fragment every four cycles.
 
-The block holds its requests low while more than four groups are granted on at least one port and not yet read from staging. This is the limit on groups in flight. It also removes any lag between writes and reads that a credit stall leaves: once credits are available again, reads return to one group behind writes within 8 cycles, and every later group that meets no contention leaves with the nominal latency.
+A group is in flight from its first grant until it is read from staging. Once more than four groups are in flight, the block holds its requests low until at most two are. This is the limit on groups in flight. It also removes any lag between writes and reads that a credit stall leaves: once credits are available again, reads return to one group behind writes within 8 cycles, and every later group that meets no contention leaves with the nominal latency.
 
 Layouts and operand registers
 -----------------------------

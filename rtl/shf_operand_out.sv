@@ -26,6 +26,7 @@ module shf_operand_out
   logic                      odd_arrives;
   logic                      lower_clk;
   logic                      upper_clk;
+  logic                      upper_enable;
   logic                      even_held;
   logic [OPERAND_BITS/2-1:0] lower_next;
   logic [OPERAND_BITS/2-1:0] upper_next;
@@ -49,9 +50,12 @@ module shf_operand_out
     .gated_clk   (lower_clk)
   );
 
+  // Open the upper gate in reset so that the port's sideband clears
+  assign upper_enable = upper_load | ~rst_n;
+
   shf_clock_gate u_upper_gate (
     .clk         (clk),
-    .enable      (upper_load),
+    .enable      (upper_enable),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
   );
@@ -79,9 +83,18 @@ module shf_operand_out
 
   always_ff @(posedge upper_clk) begin
     upper_q <= upper_next;
-    opd_tag <= in_tag;
-    opd_index <= index_next;
-    opd_last <= in_last;
+  end
+
+  always_ff @(posedge upper_clk) begin
+    if (!rst_n) begin
+      opd_tag <= '0;
+      opd_index <= '0;
+      opd_last <= 1'b0;
+    end else begin
+      opd_tag <= in_tag;
+      opd_index <= index_next;
+      opd_last <= in_last;
+    end
   end
 
   assign opd_data = {upper_q, lower_q};

@@ -17,6 +17,7 @@ package shf_pkg;
   localparam int GROUP_BITS = ELEMENTS * ELEMENT_BITS;
   localparam int MACRO_BITS = 256;
   localparam int MACRO_DEPTH = 64;
+  localparam int MACRO_ADDRESS_BITS = 6;
   localparam int BANKS = 8;
   localparam int SLOTS = 2 * MACRO_DEPTH;
   localparam int GROUPS_PER_FRAGMENT = 4;
@@ -27,7 +28,7 @@ package shf_pkg;
   localparam int CREDITS = 16;
   localparam int CREDIT_BITS = 5;
   localparam int GROUPS_IN_FLIGHT = 4;
-  localparam int COMMAND_DEPTH = 2;
+  localparam int COMMANDS_WAITING = 4;
 
   // operand port
   localparam int OPERAND_BITS = 1024;
