@@ -57,12 +57,25 @@
       "tb/shf_tb_scoreboard.sv",
       "tb/dibbler_shf_tb.sv"
     ],
-    "inc": [
-      "tb"
+    "inc": [],
+    "data": [
+      "tests/cases/convert_vectors.hex"
     ],
-    "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=grants",
+      "+test=credits",
+      "+test=staging_full",
+      "+test=bist",
+      "+test=bist +sram_stuck_bit=37",
+      "+test=bist_traffic",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/shf_model.py",

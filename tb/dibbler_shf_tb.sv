@@ -1,0 +1,1871 @@
+// Dibbler-SHF top-level testbench
+module dibbler_shf_tb;
+  import shf_tb_pkg::*;
+
+  // clocks and resets
+  real         period_ns = 1.0;
+  real         ring_period_ns = 10.07;
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  // block ports
+  logic          cmd_valid = 1'b0;
+  logic          cmd_ready;
+  logic [63:0]   cmd_data = '0;
+  logic          rf0_req;
+  logic [7:0]    rf0_addr;
+  logic          rf0_gnt;
+  logic          rf0_rvalid;
+  logic [1023:0] rf0_rdata;
+  logic          rf1_req;
+  logic [7:0]    rf1_addr;
+  logic          rf1_gnt;
+  logic          rf1_rvalid;
+  logic [1023:0] rf1_rdata;
+  logic          opd_valid;
+  logic [1023:0] opd_data;
+  logic [7:0]    opd_tag;
+  logic [1:0]    opd_index;
+  logic          opd_last;
+  logic          opd_credit;
+  logic          ring_in_valid;
+  logic [31:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [31:0]   ring_out_data;
+  logic          scan_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [17:0]   scan_in = '0;
+  logic [17:0]   scan_out;
+
+  // run control
+  string       test_name = "";
+  int          seed = 1;
+  int          stuck_bit = -1;
+  longint      cycle = 0;
+  longint      cycle_budget = 100000;
+  bit          work_done = 0;
+
+  dibbler_shf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .rf0_req        (rf0_req),
+    .rf0_addr       (rf0_addr),
+    .rf0_gnt        (rf0_gnt),
+    .rf0_rvalid     (rf0_rvalid),
+    .rf0_rdata      (rf0_rdata),
+    .rf1_req        (rf1_req),
+    .rf1_addr       (rf1_addr),
+    .rf1_gnt        (rf1_gnt),
+    .rf1_rvalid     (rf1_rvalid),
+    .rf1_rdata      (rf1_rdata),
+    .opd_valid      (opd_valid),
+    .opd_data       (opd_data),
+    .opd_tag        (opd_tag),
+    .opd_index      (opd_index),
+    .opd_last       (opd_last),
+    .opd_credit     (opd_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  shf_tb_regfile u_regfile (
+    .rf0_req    (rf0_req),
+    .rf0_addr   (rf0_addr),
+    .rf0_gnt    (rf0_gnt),
+    .rf0_rvalid (rf0_rvalid),
+    .rf0_rdata  (rf0_rdata),
+    .rf1_req    (rf1_req),
+    .rf1_addr   (rf1_addr),
+    .rf1_gnt    (rf1_gnt),
+    .rf1_rvalid (rf1_rvalid),
+    .rf1_rdata  (rf1_rdata)
+  );
+
+  shf_tb_collector u_collector (
+    .rst_n      (rst_n),
+    .opd_valid  (opd_valid),
+    .opd_credit (opd_credit)
+  );
+
+  shf_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  shf_tb_scoreboard u_scoreboard ();
+
+  // Command driver
+
+  logic [63:0] command_queue [$];
+  bit          command_taken = 0;
+  int          command_serial = 0;
+  longint      commands_accepted = 0;
+
+  function automatic logic [63:0] make_command(logic [7:0] base, int layout, int profile, logic [7:0] tag);
+    logic [63:0] command;
+    command = {$urandom(), $urandom()};
+    command[7:0] = base;
+    command[9:8] = 2'(layout);
+    command[11:10] = 2'(profile);
+    command[19:12] = tag;
+    return command;
+  endfunction
+
+  function automatic void queue_command(logic [7:0] base, int layout, int profile, logic [7:0] tag);
+    command_queue.push_back(make_command(base, layout, profile, tag));
+  endfunction
+
+  function automatic void queue_random_command(int profile_mask);
+    int profile;
+    do begin
+      profile = $urandom_range(3);
+    end while (!profile_mask[profile]);
+    queue_command(8'($urandom()), $urandom_range(3), profile, 8'($urandom()));
+  endfunction
+
+  // Hold cmd_data stable until the command is taken
+  function automatic void drive_command();
+    if (!rst_n) begin
+      cmd_valid = 1'b0;
+      command_taken = 0;
+    end
+    if (cmd_valid && !command_taken) begin
+      return;
+    end
+    command_taken = 0;
+    if (rst_n && command_queue.size() != 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = command_queue.pop_front();
+    end else begin
+      cmd_valid = 1'b0;
+      cmd_data = {$urandom(), $urandom()};
+    end
+  endfunction
+
+  // Profiles as the core holds them
+
+  logic [15:0] core_profile [4] = '{PROFILE_RESET, PROFILE_RESET, PROFILE_RESET, PROFILE_RESET};
+  logic [15:0] core_alternate [4] = '{PROFILE_RESET, PROFILE_RESET, PROFILE_RESET, PROFILE_RESET};
+  real         alternate_until [4] = '{0.0, 0.0, 0.0, 0.0};
+  int          profile_writes_seen [4] = '{0, 0, 0, 0};
+  bit          ring_reset_pending = 0;
+  bit          ring_reset_ready_low = 0;
+  longint      ring_reset_fall_cycle = -1000;
+  longint      core_reset_fall_cycle = 0;
+  longint      core_reset_rise_cycle = -1000;
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  // Profiles that a command taken now may carry
+  function automatic int profile_choices(int profile, ref logic [15:0] choices [4]);
+    int count;
+    logic [15:0] options [3];
+    int option_count;
+    options[0] = core_profile[profile];
+    option_count = 1;
+    if (now_ns() < alternate_until[profile]) begin
+      options[option_count] = core_alternate[profile];
+      option_count++;
+    end
+    if (ring_reset_pending) begin
+      options[option_count] = PROFILE_RESET;
+      option_count++;
+    end
+    count = 0;
+    for (int i = 0; i < option_count; i++) begin
+      bit known;
+      known = 0;
+      for (int j = 0; j < count; j++) begin
+        known |= (choices[j] == options[i]);
+      end
+      if (!known) begin
+        choices[count] = options[i];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Follow profile writes and resets
+  function automatic void track_profiles();
+    for (int p = 0; p < 4; p++) begin
+      if (u_ring.write_count[p] != profile_writes_seen[p]) begin
+        profile_writes_seen[p] = u_ring.write_count[p];
+        core_alternate[p] = core_profile[p];
+        core_profile[p] = u_ring.write_data[p] & 16'h0003;
+        alternate_until[p] = u_ring.write_time[p] + 1000.0;
+      end
+    end
+    if (ring_reset_pending && !cmd_ready) begin
+      ring_reset_ready_low = 1;
+    end
+    if (ring_reset_pending && !ring_reset_ready_low && rst_n && cycle >= ring_reset_fall_cycle + 5) begin
+      fail($sformatf("cycle %0d: cmd_ready still high %0d cycles after ring_rst_n fell", cycle,
+                     cycle - ring_reset_fall_cycle));
+      ring_reset_ready_low = 1;
+    end
+    // After a ring reset the core holds reset values, until a later write arrives
+    if (ring_reset_pending && ring_reset_ready_low && cmd_ready && ring_rst_n) begin
+      ring_reset_pending = 0;
+      for (int p = 0; p < 4; p++) begin
+        core_profile[p] = u_ring.profile[p];
+        core_alternate[p] = PROFILE_RESET;
+        alternate_until[p] = 0.0;
+        if (u_ring.profile_performed_time[p] > u_ring.reset_fall_time) begin
+          alternate_until[p] = u_ring.profile_performed_time[p] + 1000.0 + ring_period_ns;
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fall_cycle = cycle;
+    ring_reset_pending = 1;
+    ring_reset_ready_low = 0;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fall_cycle = cycle;
+  end
+
+  // Accepted commands
+
+  function automatic void accept_command();
+    fragment_t      registers;
+    logic [15:0]    choices [4];
+    int             count;
+    fragment_record record;
+    for (int r = 0; r < 8; r++) begin
+      registers[r] = u_regfile.memory[8'(cmd_data[7:0] + 8'(r))];
+    end
+    count = profile_choices(int'(cmd_data[11:10]), choices);
+    record = u_scoreboard.add(cmd_data, registers, choices, count, cycle, command_serial);
+    u_regfile.add_command(cmd_data[7:0]);
+    command_serial++;
+    commands_accepted++;
+  endfunction
+
+  // Wait counters as the ports show them
+
+  int     grant_wait_count = 0;
+  int     command_wait_count = 0;
+  bit     checking = 0;
+  bit     previous_rst_n = 0;
+  longint ready_rise_cycle = -1;
+  longint ready_fall_cycle = -1;
+  bit     previous_ready = 0;
+
+  function automatic void count_waits();
+    if (((rf0_req && !rf0_gnt) || (rf1_req && !rf1_gnt)) && grant_wait_count < 16'hFFFF) begin
+      grant_wait_count++;
+    end
+    if (cmd_valid && !cmd_ready && command_wait_count < 16'hFFFF) begin
+      command_wait_count++;
+    end
+  endfunction
+
+  // Per-cycle drive and sample
+
+  function automatic void drive_cycle();
+    u_regfile.drive(cycle);
+    u_collector.drive(cycle);
+    drive_command();
+    scan_in = 18'($urandom());
+  endfunction
+
+  function automatic void sample_cycle();
+    bit        granted_now [2];
+    register_t data;
+    longint    granted_before;
+    longint    readable;
+
+    // Core reset edges
+    if (rst_n && !previous_rst_n) begin
+      core_reset_rise_cycle = cycle;
+      u_scoreboard.flush();
+      u_regfile.flush();
+      u_regfile.checking = 1;
+      checking = 1;
+      grant_wait_count = 0;
+      command_wait_count = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (u_ring.profile_performed_time[p] < now_ns()) begin
+          core_profile[p] = u_ring.profile[p];
+          alternate_until[p] = 0.0;
+        end
+      end
+    end
+    if (!rst_n && previous_rst_n) begin
+      checking = 0;
+      u_regfile.checking = 0;
+    end
+    previous_rst_n = rst_n;
+
+    // Outputs while the core is held in reset
+    if (!rst_n && cycle >= core_reset_fall_cycle + 4) begin
+      if (cmd_ready || rf0_req || rf1_req || opd_valid) begin
+        fail($sformatf("cycle %0d: in core reset cmd_ready %0d rf0_req %0d rf1_req %0d opd_valid %0d, expected all low",
+                       cycle, cmd_ready, rf0_req, rf1_req, opd_valid));
+      end
+    end
+
+    // Scan outputs are held at 0 in functional operation
+    if (cycle >= core_reset_fall_cycle + 4 && !scan_mode && scan_out !== '0) begin
+      fail($sformatf("cycle %0d: scan_out 0x%05h with scan_mode low", cycle, scan_out));
+    end
+
+    // cmd_ready edges
+    if (cmd_ready && !previous_ready) begin
+      ready_rise_cycle = cycle;
+    end
+    if (!cmd_ready && previous_ready) begin
+      ready_fall_cycle = cycle;
+    end
+    previous_ready = cmd_ready;
+
+    // Limit on groups in flight, against the most the block can have read
+    granted_before = (u_regfile.granted[0] > u_regfile.granted[1]) ? u_regfile.granted[0] : u_regfile.granted[1];
+    if (checking && (rf0_req || rf1_req)) begin
+      readable = longint'(u_scoreboard.readable_groups(cycle));
+      if (granted_before - readable > GROUPS_IN_FLIGHT) begin
+        fail($sformatf("cycle %0d: requests high with %0d groups granted and at most %0d read", cycle,
+                       granted_before, readable));
+      end
+    end
+
+    u_regfile.sample(cycle, granted_now);
+    if (checking) begin
+      for (int p = 0; p < 2; p++) begin
+        if (granted_now[p]) begin
+          u_scoreboard.note_grant(p, cycle);
+        end
+      end
+    end
+
+    u_collector.sample(cycle);
+    if (checking) begin
+      if (opd_credit) begin
+        u_scoreboard.note_credit(cycle);
+      end
+      if (opd_valid) begin
+        data = opd_data;
+        u_scoreboard.check_operand(cycle, opd_index, opd_last, opd_tag, data);
+      end
+      track_profiles();
+      if (cmd_valid && cmd_ready) begin
+        command_taken = 1;
+        accept_command();
+      end
+      count_waits();
+    end else begin
+      track_profiles();
+    end
+  endfunction
+
+  // Common test steps
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.1 * 1ns);
+  endtask
+
+  task automatic wait_cycles(longint count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.1 * 1ns);
+  endtask
+
+  task automatic wait_ns(real duration);
+    wait_cycles(longint'(duration / period_ns) + 1);
+  endtask
+
+  // Assert the core reset for a number of clk cycles
+  task automatic reset_core(int length);
+    rst_n = 1'b0;
+    repeat (length) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.1 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Assert the ring reset for a number of ring_clk cycles
+  task automatic reset_ring(int length);
+    ring_rst_n = 1'b0;
+    repeat (length) begin
+      @(posedge ring_clk);
+    end
+    #(ring_period_ns * 0.3 * 1ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Wait for cmd_ready, failing after a time limit
+  task automatic wait_ready(real limit_ns, string reason);
+    real start;
+    start = now_ns();
+    while (!(cmd_ready && rst_n)) begin
+      next_cycle();
+      if (now_ns() - start > limit_ns) begin
+        fail($sformatf("cycle %0d: cmd_ready not high within %0.0f ns %s", cycle, limit_ns, reason));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every command has left
+  task automatic wait_idle(longint limit_cycles, string reason);
+    longint start;
+    start = cycle;
+    while (command_queue.size() != 0 || (cmd_valid && !command_taken) || u_scoreboard.outstanding() != 0) begin
+      next_cycle();
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("cycle %0d: %0d commands still outstanding and %0d waiting after %0d cycles %s", cycle,
+                       u_scoreboard.outstanding(), command_queue.size(), limit_cycles, reason));
+        return;
+      end
+    end
+  endtask
+
+  task automatic program_profiles(logic [15:0] value0, logic [15:0] value1, logic [15:0] value2,
+                                  logic [15:0] value3);
+    u_ring.write(ADDRESS_PROFILE0 + 0, value0);
+    u_ring.write(ADDRESS_PROFILE0 + 1, value1);
+    u_ring.write(ADDRESS_PROFILE0 + 2, value2);
+    u_ring.write(ADDRESS_PROFILE0 + 3, value3);
+    wait_ns(1000.0);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [15:0] data);
+    u_ring.read(address, data);
+  endtask
+
+  // Clear every wait counter while the ports are quiet
+  task automatic clear_wait_counters();
+    u_ring.write(ADDRESS_GRANT_WAIT, 16'h0000);
+    u_ring.write(ADDRESS_CREDIT_WAIT, 16'h0000);
+    u_ring.write(ADDRESS_SET_WAIT, 16'h0000);
+    u_ring.write(ADDRESS_COMMAND_WAIT, 16'h0000);
+    wait_ns(2000.0);
+    grant_wait_count = 0;
+    command_wait_count = 0;
+  endtask
+
+  task automatic expect_register(logic [7:0] address, int expected, string name);
+    logic [15:0] value;
+    read_register(address, value);
+    if (int'(value) != expected) begin
+      fail($sformatf("cycle %0d: %s reads 0x%04h, expected 0x%04h", cycle, name, value, expected));
+    end else begin
+      $display("cycle %0d: %s reads 0x%04h as expected", cycle, name, value);
+    end
+  endtask
+
+  // Payloads that reach every conversion case
+  function automatic logic [31:0] special_value();
+    logic [31:0] specials [34] = '{
+      32'h00000000, 32'h7F800000, 32'h7FC00000, 32'h7F800001, 32'h7FFFFFFF, 32'h00000001, 32'h007FFFFF,
+      32'h00800000, 32'h7F7FFFFF, 32'h7F7F8000, 32'h7F7F7FFF, 32'h3F808000, 32'h3F818000, 32'h3F808001,
+      32'h43E00000, 32'h43E80000, 32'h43E80001, 32'h43F00000, 32'h43E08000, 32'h3B000000, 32'h3A800000,
+      32'h3AC00000, 32'h3B400000, 32'h3C800000, 32'h3C600000, 32'h3C700000, 32'h3F880000, 32'h3F980000,
+      32'h477FE000, 32'h501502F9, 32'h4B800000, 32'h3A800001, 32'h00008000, 32'h00018000
+    };
+    logic [31:0] value;
+    value = specials[$urandom_range(33)];
+    value[31] = $urandom_range(1);
+    return value;
+  endfunction
+
+  function automatic register_t payload_register(int special_percent);
+    register_t value;
+    for (int l = 0; l < 32; l++) begin
+      value[32 * l +: 32] = ($urandom_range(99) < special_percent) ? special_value() : $urandom();
+    end
+    return value;
+  endfunction
+
+  function automatic void fill_memory(int special_percent);
+    for (int r = 0; r < 256; r++) begin
+      u_regfile.memory[r] = payload_register(special_percent);
+    end
+  endfunction
+
+  // Bring the block out of its first reset
+  task automatic start_block();
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(40);
+    ring_rst_n = 1'b1;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_ready(2000.0, "after the first reset");
+    $display("cycle %0d: block out of reset, cmd_ready high", cycle);
+  endtask
+
+  // Check that both ports were granted in every cycle from one group to another
+  task automatic check_full_rate(int first_group, int last_group);
+    for (int p = 0; p < 2; p++) begin
+      for (int g = first_group; g < last_group; g++) begin
+        if (u_regfile.grant_cycles[p][g + 1] != u_regfile.grant_cycles[p][g] + 1) begin
+          fail($sformatf("port %0d: group %0d granted in cycle %0d, %0d cycles after group %0d", p, g + 1,
+                         u_regfile.grant_cycles[p][g + 1], u_regfile.grant_cycles[p][g + 1]
+                         - u_regfile.grant_cycles[p][g], g));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Tests
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "formats": test_formats();
+      "grants": test_grants();
+      "credits": test_credits();
+      "staging_full": test_staging_full();
+      "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Wait for the commands queued so far, reporting progress
+  task automatic run_commands(string label, longint limit_cycles);
+    longint start;
+    longint next_report;
+    start = cycle;
+    next_report = cycle + 1000;
+    while (command_queue.size() != 0 || (cmd_valid && !command_taken) || u_scoreboard.outstanding() != 0) begin
+      next_cycle();
+      if (cycle >= next_report) begin
+        $display("cycle %0d: %s, %0d commands taken, %0d operand registers checked", cycle, label,
+                 commands_accepted, u_scoreboard.operands_checked);
+        next_report += 1000;
+      end
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("cycle %0d: %s: %0d commands outstanding and %0d waiting after %0d cycles", cycle, label,
+                       u_scoreboard.outstanding(), command_queue.size(), limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_wait_counters(string label);
+    logic [15:0] grant_wait;
+    logic [15:0] credit_wait;
+    logic [15:0] set_wait;
+    logic [15:0] command_wait;
+    read_register(ADDRESS_GRANT_WAIT, grant_wait);
+    read_register(ADDRESS_CREDIT_WAIT, credit_wait);
+    read_register(ADDRESS_SET_WAIT, set_wait);
+    read_register(ADDRESS_COMMAND_WAIT, command_wait);
+    $display("cycle %0d: %s: GRANT_WAIT %0d, CREDIT_WAIT %0d, SET_WAIT %0d, COMMAND_WAIT %0d", cycle, label,
+             grant_wait, credit_wait, set_wait, command_wait);
+  endtask
+
+  // Back-to-back fragments at full rate
+  task automatic test_workload();
+    int     total;
+    int     bf16_commands;
+    int     first;
+    int     last;
+    longint interval;
+    int     wrong_intervals;
+    real    cycles_per_fragment;
+    cycle_budget = 40000;
+    total = 480;
+    bf16_commands = 280;
+    start_block();
+    program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+
+    $display("cycle %0d: workload: %0d BF16 commands, then %0d of mixed formats, all layouts", cycle, bf16_commands,
+             total - bf16_commands);
+    for (int i = 0; i < total; i++) begin
+      queue_random_command((i < bf16_commands) ? 4'b0101 : 4'b1111);
+    end
+    run_commands("workload", 20000);
+
+    // Steady state, away from the start and the end of the stream
+    first = 8;
+    last = total - 8;
+    wrong_intervals = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      interval = u_scoreboard.fragments[i].out_cycle[u_scoreboard.fragments[i].seen - 1]
+                 - u_scoreboard.fragments[i - 1].out_cycle[u_scoreboard.fragments[i - 1].seen - 1];
+      if (interval != 4) begin
+        wrong_intervals++;
+        if (wrong_intervals <= 5) begin
+          fail($sformatf("workload: fragment %0d left %0d cycles after fragment %0d, expected 4 at full rate", i,
+                         interval, i - 1));
+        end
+      end
+      if (!u_scoreboard.fragments[i].uncontended) begin
+        fail($sformatf("workload: fragment %0d met contention in steady state (aligned %0d, credit %0d, in time %0d, latency %0d)",
+                       i, u_scoreboard.fragments[i].aligned, u_scoreboard.fragments[i].credit_found,
+                       u_scoreboard.fragments[i].follows_in_time, u_scoreboard.fragments[i].latency));
+      end
+    end
+    check_full_rate(4 * first, 4 * last);
+    cycles_per_fragment = real'(u_scoreboard.fragments[last].out_cycle[u_scoreboard.fragments[last].seen - 1]
+                          - u_scoreboard.fragments[first].out_cycle[u_scoreboard.fragments[first].seen - 1])
+                          / real'(last - first);
+    $display("FIGURE cycles_per_fragment %0.3f", cycles_per_fragment);
+    $display("FIGURE latency_cycles %0d", u_scoreboard.max_latency);
+    if (cycles_per_fragment > 4.0) begin
+      fail($sformatf("workload: %0.3f cycles per fragment, expected 4", cycles_per_fragment));
+    end
+    if (u_scoreboard.max_latency > LATENCY_LIMIT) begin
+      fail($sformatf("workload: largest latency %0d cycles, limit %0d", u_scoreboard.max_latency, LATENCY_LIMIT));
+    end
+    $display("cycle %0d: workload: %0d of %0d fragments met no contention, largest latency %0d", cycle,
+             u_scoreboard.uncontended_count, total, u_scoreboard.max_latency);
+
+    // Counters after 2 us of quiet ports
+    wait_ns(2000.0);
+    expect_register(ADDRESS_CREDIT_WAIT, 0, "CREDIT_WAIT after the workload");
+    expect_register(ADDRESS_GRANT_WAIT, grant_wait_count, "GRANT_WAIT after the workload");
+    expect_register(ADDRESS_COMMAND_WAIT, command_wait_count, "COMMAND_WAIT after the workload");
+    read_wait_counters("workload");
+    work_done = 1;
+  endtask
+
+  // Conversion of every class in every format, layout and profile
+  logic [79:0] vectors [65536];
+
+  task automatic test_formats();
+    int          handle;
+    int          count;
+    int          mismatches;
+    int          checked;
+    int          first_record;
+    int          fragment_count;
+    int          file_mismatches;
+    logic [79:0] vector;
+    logic [15:0] profile;
+    int          register_index;
+    int          element;
+    int          group;
+    int          vector_index;
+    logic [15:0] expected16;
+    logic [7:0]  expected8;
+    fragment_record record;
+    cycle_budget = 60000;
+    start_block();
+    program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+
+    // Edge cases in every profile and layout, including bases that wrap
+    $display("cycle %0d: formats: edge-case payloads, 4 profiles x 4 layouts", cycle);
+    fill_memory(70);
+    for (int p = 0; p < 4; p++) begin
+      for (int layout = 0; layout < 4; layout++) begin
+        queue_command(8'($urandom()), layout, p, 8'($urandom()));
+        queue_command(8'(252 + layout), layout, p, 8'($urandom()));
+      end
+    end
+    run_commands("formats edge cases", 4000);
+
+    // Conversion vectors
+    handle = $fopen("tests/cases/convert_vectors.hex", "r");
+    if (handle == 0) begin
+      fail("formats: tests/cases/convert_vectors.hex cannot be read");
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < 65536; i++) begin
+      vectors[i] = '1;
+    end
+    $readmemh("tests/cases/convert_vectors.hex", vectors);
+    count = 0;
+    while (count < 65536 && vectors[count] !== '1) begin
+      count++;
+    end
+    $display("cycle %0d: formats: %0d conversion vectors read", cycle, count);
+    if (count == 0) begin
+      fail("formats: no conversion vectors in tests/cases/convert_vectors.hex");
+      return;
+    end
+
+    // The testbench's own reference against the vector file
+    mismatches = 0;
+    for (int i = 0; i < count; i++) begin
+      vector = vectors[i];
+      if (to_bf16(vector[79:48], 1) !== vector[47:32] || to_bf16(vector[79:48], 0) !== vector[31:16]
+          || to_e4m3(vector[79:48], 1) !== vector[15:8] || to_e4m3(vector[79:48], 0) !== vector[7:0]) begin
+        mismatches++;
+        if (mismatches <= 10) begin
+          fail($sformatf("formats: vector %0d (0x%08h): reference gives %04h %04h %02h %02h, file %04h %04h %02h %02h",
+                         i, vector[79:48], to_bf16(vector[79:48], 1), to_bf16(vector[79:48], 0),
+                         to_e4m3(vector[79:48], 1), to_e4m3(vector[79:48], 0), vector[47:32], vector[31:16],
+                         vector[15:8], vector[7:0]));
+        end
+      end
+    end
+    $display("cycle %0d: formats: reference and vector file differ in %0d of %0d vectors", cycle, mismatches, count);
+
+    // Vector values through the block, 256 to a fragment, every profile
+    file_mismatches = 0;
+    checked = 0;
+    for (int start = 0; start < count; start += 8192) begin
+      for (int r = 0; r < 256; r++) begin
+        for (int l = 0; l < 32; l++) begin
+          u_regfile.memory[r][32 * l +: 32] = (start + 32 * r + l < count) ? vectors[start + 32 * r + l][79:48]
+                                                                             : $urandom();
+        end
+      end
+      first_record = u_scoreboard.fragments.size();
+      fragment_count = 0;
+      for (int k = 0; k < 32 && start + 256 * k < count; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          queue_command(8'(8 * k), (k + p) % 4, p, 8'($urandom()));
+        end
+        fragment_count++;
+      end
+      run_commands("formats vectors", 8000);
+
+      // Compare every element with the file
+      for (int f = first_record; f < u_scoreboard.fragments.size(); f++) begin
+        record = u_scoreboard.fragments[f];
+        profile = record.profile[0];
+        for (int k = 0; k < (profile[0] ? 2 : 4); k++) begin
+          for (int o = 0; o < (profile[0] ? 128 : 64); o++) begin
+            group = profile[0] ? 2 * k + o / 64 : k;
+            element = select_element(record.layout, o % 64);
+            register_index = int'(8'(record.base + 8'(2 * group + element / 32)));
+            vector_index = start + 32 * register_index + element % 32;
+            if (vector_index >= count) begin
+              continue;
+            end
+            vector = vectors[vector_index];
+            checked++;
+            if (!profile[0]) begin
+              expected16 = profile[1] ? vector[47:32] : vector[31:16];
+              if (record.received[k][16 * o +: 16] !== expected16) begin
+                file_mismatches++;
+                if (file_mismatches <= 10) begin
+                  fail($sformatf("formats: command %0d operand %0d element %0d of 0x%08h: 0x%04h, file 0x%04h",
+                                 record.serial, k, o, vector[79:48], record.received[k][16 * o +: 16], expected16));
+                end
+              end
+            end else begin
+              expected8 = profile[1] ? vector[15:8] : vector[7:0];
+              if (record.received[k][8 * o +: 8] !== expected8) begin
+                file_mismatches++;
+                if (file_mismatches <= 10) begin
+                  fail($sformatf("formats: command %0d operand %0d byte %0d of 0x%08h: 0x%02h, file 0x%02h",
+                                 record.serial, k, o, vector[79:48], record.received[k][8 * o +: 8], expected8));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    $display("cycle %0d: formats: %0d converted elements compared with the vector file, %0d differ", cycle, checked,
+             file_mismatches);
+    if (checked < 4 * count) begin
+      fail($sformatf("formats: only %0d elements compared with the file, expected at least %0d", checked, 4 * count));
+    end
+
+    // The profile is sampled when the command is taken
+    $display("cycle %0d: formats: profile 1 rewritten while commands wait for their grants", cycle);
+    fill_memory(15);
+    u_regfile.grant_mode = GRANT_NEVER;
+    first_record = int'(commands_accepted);
+    for (int i = 0; i < 6; i++) begin
+      queue_command(8'($urandom()), $urandom_range(3), 1, 8'($urandom()));
+    end
+    wait_cycles(60);
+    $display("cycle %0d: formats: %0d commands taken with no grant", cycle, commands_accepted - first_record);
+    if (commands_accepted - first_record < 4) begin
+      fail($sformatf("formats: only %0d commands taken while none had started", commands_accepted - first_record));
+    end
+    u_ring.write(ADDRESS_PROFILE0 + 1, 16'h0002);
+    wait_ns(1100.0);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    run_commands("formats profile sampling", 4000);
+    u_ring.write(ADDRESS_PROFILE0 + 1, 16'h0001);
+    wait_ns(1100.0);
+
+    // Random payloads in every profile
+    for (int i = 0; i < 64; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("formats random", 4000);
+    work_done = 1;
+  endtask
+
+  // Random grants, and a one-cycle denial on each port in turn
+  task automatic test_grants();
+    int     phase_start;
+    int     checked_fragments;
+    longint next_denial;
+    int     denied_port;
+    cycle_budget = 60000;
+    start_block();
+    program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
+    u_collector.delay = 1;
+
+    // Random grants, some without a request
+    $display("cycle %0d: grants: random grants on both ports", cycle);
+    u_regfile.grant_mode = GRANT_RANDOM;
+    u_regfile.grant_percent = 60;
+    u_regfile.stray_grants = 1;
+    for (int i = 0; i < 150; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("grants random", 12000);
+    $display("cycle %0d: grants: %0d fragments met no contention so far", cycle, u_scoreboard.uncontended_count);
+
+    // Full grants with one denied cycle on port 0, then on port 1, in turn
+    $display("cycle %0d: grants: one-cycle denials on each port in turn", cycle);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_regfile.stray_grants = 0;
+    phase_start = u_scoreboard.fragments.size();
+    for (int i = 0; i < 160; i++) begin
+      queue_random_command(4'b1111);
+    end
+    next_denial = cycle + 40;
+    denied_port = 0;
+    while (command_queue.size() != 0 || (cmd_valid && !command_taken) || u_scoreboard.outstanding() != 0) begin
+      next_cycle();
+      if (cycle == next_denial && command_queue.size() > 8) begin
+        u_regfile.deny_from[denied_port] = cycle;
+        u_regfile.deny_to[denied_port] = cycle;
+        $display("cycle %0d: grants: port %0d denied for one cycle", cycle, denied_port);
+        denied_port = 1 - denied_port;
+        next_denial = cycle + 37 + $urandom_range(12);
+      end
+      if (cycle > next_denial + 20000) begin
+        fail("grants: commands did not finish after the denials");
+        break;
+      end
+    end
+    checked_fragments = 0;
+    for (int f = phase_start; f < u_scoreboard.fragments.size(); f++) begin
+      if (u_scoreboard.fragments[f].uncontended) begin
+        checked_fragments++;
+      end
+    end
+    $display("cycle %0d: grants: %0d of %0d fragments after the denials met no contention", cycle, checked_fragments,
+             u_scoreboard.fragments.size() - phase_start);
+    if (checked_fragments < (u_scoreboard.fragments.size() - phase_start) / 2) begin
+      fail($sformatf("grants: only %0d fragments met no contention with full grants", checked_fragments));
+    end
+
+    // Long denials of one port while the other is granted
+    $display("cycle %0d: grants: one port denied for up to 40 cycles at a time", cycle);
+    for (int i = 0; i < 60; i++) begin
+      queue_random_command(4'b1111);
+    end
+    denied_port = 0;
+    while (command_queue.size() > 4) begin
+      u_regfile.deny_from[denied_port] = cycle;
+      u_regfile.deny_to[denied_port] = cycle + 5 + $urandom_range(35);
+      wait_cycles(u_regfile.deny_to[denied_port] - cycle + 1 + $urandom_range(30));
+      denied_port = 1 - denied_port;
+    end
+    run_commands("grants long denials", 8000);
+
+    // Random grants without strays, FP8 heavy
+    u_regfile.grant_mode = GRANT_RANDOM;
+    u_regfile.grant_percent = 85;
+    for (int i = 0; i < 100; i++) begin
+      queue_random_command(4'b1010);
+    end
+    run_commands("grants FP8", 8000);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    wait_ns(2000.0);
+    expect_register(ADDRESS_GRANT_WAIT, grant_wait_count, "GRANT_WAIT after random grants");
+    work_done = 1;
+  endtask
+
+  // Credit hold-backs at full rate, then recovery
+  task automatic test_credits();
+    longint last_hold_end;
+    int     first_after;
+    int     late;
+    logic [15:0] value;
+    cycle_budget = 60000;
+    start_block();
+    program_profiles(16'h0000, 16'h0002, 16'h0001, 16'h0003);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+
+    $display("cycle %0d: credits: BF16 stream with hold-backs", cycle);
+    for (int i = 0; i < 500; i++) begin
+      queue_random_command(4'b0011);
+    end
+    wait_cycles(120);
+
+    // One hold-back of five cycles while both ports stay granted
+    $display("cycle %0d: credits: collector holds credits for 5 cycles", cycle);
+    u_collector.hold = 1;
+    wait_cycles(5);
+    u_collector.hold = 0;
+    wait_cycles(100);
+
+    // Several one-cycle hold-backs
+    $display("cycle %0d: credits: four one-cycle hold-backs", cycle);
+    for (int i = 0; i < 4; i++) begin
+      u_collector.hold = 1;
+      wait_cycles(1);
+      u_collector.hold = 0;
+      wait_cycles(3);
+    end
+    wait_cycles(100);
+
+    // A hold-back long enough to stall the reads
+    $display("cycle %0d: credits: collector holds credits for 12 cycles", cycle);
+    u_collector.hold = 1;
+    wait_cycles(12);
+    u_collector.hold = 0;
+    wait_cycles(100);
+
+    // A slower collector
+    $display("cycle %0d: credits: collector delay 4", cycle);
+    u_collector.delay = 4;
+    wait_cycles(100);
+    u_collector.delay = 1;
+
+    // Patterns of hold-backs that leave reads behind writes, each followed by full rate
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      $display("cycle %0d: credits: hold-back pattern %0d, then full rate", cycle, pattern);
+      for (int i = 0; i < 150; i++) begin
+        case (pattern)
+          0: u_collector.hold = $urandom_range(99) < 30;
+          1: u_collector.hold = i % 3 == 0;
+          2: u_collector.hold = i % 5 < 2;
+          default: u_collector.hold = $urandom_range(99) < 50;
+        endcase
+        next_cycle();
+      end
+      u_collector.hold = 0;
+      last_hold_end = cycle;
+      wait_cycles(150);
+    end
+    run_commands("credits", 10000);
+
+    // Every fragment granted after the recovery bound meets the nominal latency
+    late = 0;
+    first_after = 0;
+    for (int f = 0; f < u_scoreboard.fragments.size(); f++) begin
+      if (u_scoreboard.fragments[f].grant_cycle[0][0] >= last_hold_end && u_scoreboard.fragments[f].after_recovery) begin
+        first_after++;
+        if (!u_scoreboard.fragments[f].uncontended || u_scoreboard.fragments[f].latency > LATENCY_LIMIT) begin
+          late++;
+          if (late <= 5) begin
+            fail($sformatf("credits: command %0d granted in cycle %0d, after the recovery bound, took %0d cycles (in time %0d)",
+                           u_scoreboard.fragments[f].serial, u_scoreboard.fragments[f].grant_cycle[0][0],
+                           u_scoreboard.fragments[f].latency, u_scoreboard.fragments[f].follows_in_time));
+          end
+        end
+      end
+    end
+    $display("cycle %0d: credits: %0d fragments granted after the recovery bound, %0d late, peak %0d credits outstanding",
+             cycle, first_after, late, u_collector.peak_outstanding);
+    if (first_after < 20) begin
+      fail($sformatf("credits: only %0d fragments after the recovery bound", first_after));
+    end
+
+    // FP8 with hold-backs
+    for (int i = 0; i < 60; i++) begin
+      queue_random_command(4'b1100);
+    end
+    wait_cycles(60);
+    u_collector.hold = 1;
+    wait_cycles(7);
+    u_collector.hold = 0;
+    run_commands("credits FP8", 6000);
+
+    wait_ns(2000.0);
+    read_register(ADDRESS_CREDIT_WAIT, value);
+    $display("cycle %0d: credits: CREDIT_WAIT %0d after the hold-backs", cycle, value);
+    read_wait_counters("credits");
+    if (value == 0) begin
+      fail("credits: CREDIT_WAIT is 0 after credit hold-backs");
+    end
+    work_done = 1;
+  endtask
+
+  // Credits withheld until requests stop, then returned
+  task automatic hold_until_stalled(string label, int expected_outstanding);
+    int requests;
+    u_collector.hold = 1;
+    wait_cycles(1000);
+    if (u_collector.outstanding != expected_outstanding) begin
+      fail($sformatf("cycle %0d: %s: %0d operand registers outstanding with credits withheld, expected %0d", cycle,
+                     label, u_collector.outstanding, expected_outstanding));
+    end
+    requests = 0;
+    for (int i = 0; i < 1000; i++) begin
+      next_cycle();
+      if (rf0_req || rf1_req) begin
+        requests++;
+      end
+    end
+    $display("cycle %0d: %s: %0d outstanding, %0d and %0d groups granted, %0d cycles with a request in the last 1000",
+             cycle, label, u_collector.outstanding, u_regfile.granted[0], u_regfile.granted[1], requests);
+    if (requests != 0) begin
+      fail($sformatf("cycle %0d: %s: requests did not stop while credits were withheld", cycle, label));
+    end
+    u_collector.hold = 0;
+  endtask
+
+  task automatic test_staging_full();
+    logic [15:0] value;
+    cycle_budget = 60000;
+    start_block();
+    program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+
+    // BF16: 16 operand registers, then nothing
+    $display("cycle %0d: staging_full: BF16 commands with credits withheld", cycle);
+    for (int i = 0; i < 10; i++) begin
+      queue_random_command(4'b0101);
+    end
+    hold_until_stalled("staging_full BF16", CREDITS);
+    run_commands("staging_full BF16", 4000);
+
+    // FP8: 16 operand registers cover eight fragments
+    $display("cycle %0d: staging_full: FP8 commands with credits withheld", cycle);
+    for (int i = 0; i < 14; i++) begin
+      queue_random_command(4'b1010);
+    end
+    hold_until_stalled("staging_full FP8", CREDITS);
+    run_commands("staging_full FP8", 4000);
+
+    // Mixed formats with a slow collector and random grants
+    $display("cycle %0d: staging_full: mixed formats, random grants", cycle);
+    u_regfile.grant_mode = GRANT_RANDOM;
+    u_regfile.grant_percent = 70;
+    for (int i = 0; i < 16; i++) begin
+      queue_random_command(4'b1111);
+    end
+    hold_until_stalled("staging_full mixed", CREDITS);
+    u_collector.delay = 3;
+    run_commands("staging_full mixed", 4000);
+
+    wait_ns(2000.0);
+    read_register(ADDRESS_CREDIT_WAIT, value);
+    $display("cycle %0d: staging_full: CREDIT_WAIT %0d", cycle, value);
+    if (value == 0) begin
+      fail("staging_full: CREDIT_WAIT is 0 after credits were withheld");
+    end
+    work_done = 1;
+  endtask
+
+  // Rank of a status in the BIST sequence
+  function automatic int bist_rank(int status);
+    case (status)
+      BIST_WAITING: return 1;
+      BIST_RUNNING: return 2;
+      BIST_PASSED, BIST_FAILED: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Start the BIST and follow it to its end
+  task automatic run_bist(int expected_status, longint drained_cycle, string label);
+    logic [15:0] status;
+    real         response_time;
+    longint      start_cycle;
+    longint      fall_cycle;
+    longint      end_bound;
+    int          rank;
+    string       status_trace;
+    start_cycle = cycle;
+    u_ring.write(ADDRESS_BIST_CONTROL, 16'h0001);
+    response_time = u_ring.write_time[ADDRESS_BIST_CONTROL];
+
+    // cmd_ready falls within 1 us of the response
+    while (!(ready_fall_cycle > start_cycle || !cmd_ready)) begin
+      next_cycle();
+      if (now_ns() > response_time + 1000.0) begin
+        fail($sformatf("cycle %0d: %s: cmd_ready still high 1 us after the BIST start", cycle, label));
+        return;
+      end
+    end
+    fall_cycle = cycle;
+    $display("cycle %0d: %s: cmd_ready low after the BIST start", cycle, label);
+
+    // Follow the status until cmd_ready returns
+    rank = 0;
+    status_trace = "";
+    while (!(ready_rise_cycle > fall_cycle)) begin
+      read_register(ADDRESS_BIST_STATUS, status);
+      if (bist_rank(int'(status)) > 0 && bist_rank(int'(status)) < 3) begin
+        if (bist_rank(int'(status)) < rank) begin
+          fail($sformatf("cycle %0d: %s: BIST_STATUS went back to %0d", cycle, label, status));
+        end
+        rank = bist_rank(int'(status));
+        status_trace = {status_trace, $sformatf(" %0d", status)};
+      end
+      if (cycle > fall_cycle + 40000) begin
+        fail($sformatf("cycle %0d: %s: cmd_ready never returned after the BIST", cycle, label));
+        return;
+      end
+    end
+    end_bound = ((drained_cycle > fall_cycle) ? drained_cycle : fall_cycle) + 2000 + 100;
+    $display("cycle %0d: %s: cmd_ready high again in cycle %0d, %0d cycles after it fell", cycle, label,
+             ready_rise_cycle, ready_rise_cycle - fall_cycle);
+    if (ready_rise_cycle > end_bound) begin
+      fail($sformatf("cycle %0d: %s: march ended in cycle %0d, later than %0d (2,000 cycles after the block was idle)",
+                     cycle, label, ready_rise_cycle, end_bound));
+    end
+
+    // The final status shows within 2 us
+    wait_ns(2000.0);
+    read_register(ADDRESS_BIST_STATUS, status);
+    status_trace = {status_trace, $sformatf(" %0d", status)};
+    $display("cycle %0d: %s: BIST_STATUS status_trace%s", cycle, label, status_trace);
+    if (int'(status) != expected_status) begin
+      fail($sformatf("cycle %0d: %s: BIST_STATUS %0d after the march, expected %0d", cycle, label, status,
+                     expected_status));
+    end
+  endtask
+
+  // cmd_ready must stay high for a while
+  task automatic expect_ready_stays(longint cycles, string label);
+    for (longint i = 0; i < cycles; i++) begin
+      next_cycle();
+      if (!cmd_ready) begin
+        fail($sformatf("cycle %0d: %s: cmd_ready fell", cycle, label));
+        return;
+      end
+    end
+  endtask
+
+  // BIST on an idle block
+  task automatic test_bist();
+    int expected;
+    cycle_budget = 60000;
+    start_block();
+    expected = (stuck_bit >= 0) ? BIST_FAILED : BIST_PASSED;
+    if (stuck_bit >= 0) begin
+      // Zero payloads, so that a stuck-at-0 bit cannot change the data
+      for (int r = 0; r < 256; r++) begin
+        u_regfile.memory[r] = '0;
+      end
+      $display("cycle %0d: bist: stuck-at-0 bit %0d planted, expecting status failed", cycle, stuck_bit);
+    end
+    for (int i = 0; i < 6; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist before", 2000);
+    wait_ns(2000.0);
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS before the BIST");
+    expect_register(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
+
+    run_bist(expected, cycle, "bist");
+    for (int i = 0; i < 6; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist after", 2000);
+
+    // A core reset ends the BIST
+    $display("cycle %0d: bist: core reset during a second BIST", cycle);
+    u_ring.write(ADDRESS_BIST_CONTROL, 16'h0001);
+    while (cmd_ready) begin
+      next_cycle();
+    end
+    wait_cycles(300);
+    reset_core(16);
+    wait_ready(2000.0, "after the core reset that ended the BIST");
+    wait_ns(2000.0);
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS after the core reset");
+    expect_ready_stays(2500, "bist: no march after the core reset");
+    for (int i = 0; i < 4; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist final", 2000);
+    work_done = 1;
+  endtask
+
+  // BIST started with one fragment half read and another command queued
+  task automatic test_bist_traffic();
+    real         response_time;
+    logic [15:0] status;
+    longint      drained;
+    longint      start_cycle;
+    cycle_budget = 60000;
+    start_block();
+    program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist_traffic warm-up", 2000);
+
+    // Half read: two groups granted, then no grants
+    queue_command(8'($urandom()), 0, 0, 8'hA1);
+    while (!(u_regfile.granted[0] >= u_scoreboard.fragments.size() * 4 - 2
+             && u_regfile.granted[1] >= u_scoreboard.fragments.size() * 4 - 2 && commands_accepted == 9)) begin
+      next_cycle();
+    end
+    u_regfile.grant_mode = GRANT_NEVER;
+    queue_command(8'($urandom()), 1, 1, 8'hB2);
+    while (commands_accepted != 10) begin
+      next_cycle();
+    end
+    $display("cycle %0d: bist_traffic: command 0xA1 half read, command 0xB2 queued", cycle);
+
+    // Start the BIST and offer one more command at once
+    start_cycle = cycle;
+    u_ring.write(ADDRESS_BIST_CONTROL, 16'h0001);
+    response_time = u_ring.write_time[ADDRESS_BIST_CONTROL];
+    queue_command(8'($urandom()), 1, 2, 8'hC3);
+    while (cmd_ready) begin
+      next_cycle();
+      if (now_ns() > response_time + 1000.0) begin
+        fail($sformatf("cycle %0d: bist_traffic: cmd_ready still high 1 us after the BIST start", cycle));
+        break;
+      end
+    end
+    $display("cycle %0d: bist_traffic: cmd_ready low, %0d commands taken", cycle, commands_accepted);
+
+    // A second start while waiting is ignored
+    u_ring.write(ADDRESS_BIST_CONTROL, 16'h0001);
+    wait_ns(2500.0);
+    read_register(ADDRESS_BIST_STATUS, status);
+    $display("cycle %0d: bist_traffic: BIST_STATUS %0d while the fragment waits for its grants", cycle, status);
+    if (int'(status) != BIST_WAITING) begin
+      fail($sformatf("cycle %0d: bist_traffic: BIST_STATUS %0d while commands are outstanding, expected waiting",
+                     cycle, status));
+    end
+
+    // Grant again: the accepted commands finish, then the march runs
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    while (u_scoreboard.outstanding() != 0) begin
+      next_cycle();
+      if (cycle > start_cycle + 20000) begin
+        fail("bist_traffic: accepted commands did not finish");
+        break;
+      end
+    end
+    drained = cycle;
+    $display("cycle %0d: bist_traffic: every accepted command has left", cycle);
+    run_bist_end(drained, start_cycle);
+    run_commands("bist_traffic after", 2000);
+    expect_ready_stays(3000, "bist_traffic: second start must have been ignored");
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist_traffic final", 2000);
+    work_done = 1;
+  endtask
+
+  // Second half of a BIST whose start has already been seen
+  task automatic run_bist_end(longint drained_cycle, longint start_cycle);
+    logic [15:0] status;
+    int          rank;
+    string       status_trace;
+    rank = 1;
+    status_trace = " 1";
+    while (!(ready_rise_cycle > start_cycle)) begin
+      read_register(ADDRESS_BIST_STATUS, status);
+      if (bist_rank(int'(status)) < rank || bist_rank(int'(status)) < 0) begin
+        fail($sformatf("cycle %0d: bist_traffic: BIST_STATUS %0d after waiting", cycle, status));
+      end
+      if (bist_rank(int'(status)) > rank) begin
+        rank = bist_rank(int'(status));
+        status_trace = {status_trace, $sformatf(" %0d", status)};
+      end
+      if (cycle > drained_cycle + 40000) begin
+        fail("bist_traffic: cmd_ready never returned");
+        return;
+      end
+    end
+    $display("cycle %0d: bist_traffic: cmd_ready high again %0d cycles after the block was idle", cycle,
+             ready_rise_cycle - drained_cycle);
+    if (ready_rise_cycle > drained_cycle + 2000 + 100) begin
+      fail($sformatf("bist_traffic: march ended %0d cycles after the block was idle, limit 2,000",
+                     ready_rise_cycle - drained_cycle));
+    end
+    wait_ns(2000.0);
+    read_register(ADDRESS_BIST_STATUS, status);
+    status_trace = {status_trace, $sformatf(" %0d", status)};
+    $display("cycle %0d: bist_traffic: BIST_STATUS status_trace%s", cycle, status_trace);
+    if (int'(status) != BIST_PASSED) begin
+      fail($sformatf("cycle %0d: bist_traffic: BIST_STATUS %0d after the march, expected passed", cycle, status));
+    end
+  endtask
+
+  // Ring accesses, forwarding and wait counters
+  task automatic test_ring();
+    logic [15:0] value;
+    logic [31:0] word;
+    int          expected_command_wait;
+    cycle_budget = 140000;
+    start_block();
+    wait_ns(2000.0);
+
+    // Reset values
+    $display("cycle %0d: ring: reset values", cycle);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(ADDRESS_PROFILE0 + 8'(p), PROFILE_RESET, $sformatf("PROFILE%0d", p));
+    end
+    expect_register(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS");
+    expect_register(ADDRESS_GRANT_WAIT, 0, "GRANT_WAIT");
+    expect_register(ADDRESS_CREDIT_WAIT, 0, "CREDIT_WAIT");
+    expect_register(ADDRESS_SET_WAIT, 0, "SET_WAIT");
+    expect_register(ADDRESS_COMMAND_WAIT, 0, "COMMAND_WAIT");
+
+    // Every address, back to back; unlisted ones read 0 and ignore writes
+    $display("cycle %0d: ring: reads of all 256 addresses, writes to the unlisted ones", cycle);
+    for (int a = 0; a < 256; a++) begin
+      void'(u_ring.enqueue(ring_packet(0, 0, 0, 8'(a), 16'($urandom()))));
+    end
+    u_ring.drain();
+    for (int a = 6; a < 256; a++) begin
+      if (a < 8 || a > 11) begin
+        void'(u_ring.enqueue(ring_packet(0, 1, 0, 8'(a), 16'hFFFF)));
+      end
+    end
+    for (int a = 0; a < 256; a++) begin
+      void'(u_ring.enqueue(ring_packet(0, 0, 0, 8'(a), 16'h0000)));
+    end
+    u_ring.drain();
+
+    // Profiles keep two bits; BIST_CONTROL without bit 0 starts nothing
+    u_ring.write(ADDRESS_PROFILE0 + 0, 16'hFFFF);
+    u_ring.write(ADDRESS_PROFILE0 + 1, 16'hFFFE);
+    u_ring.write(ADDRESS_PROFILE0 + 2, 16'h1235);
+    u_ring.write(ADDRESS_PROFILE0 + 3, 16'h0000);
+    expect_register(ADDRESS_PROFILE0 + 0, 16'h0003, "PROFILE0 after writing 0xFFFF");
+    expect_register(ADDRESS_PROFILE0 + 1, 16'h0002, "PROFILE1 after writing 0xFFFE");
+    expect_register(ADDRESS_PROFILE0 + 2, 16'h0001, "PROFILE2 after writing 0x1235");
+    expect_register(ADDRESS_PROFILE0 + 3, 16'h0000, "PROFILE3 after writing 0x0000");
+    u_ring.write(ADDRESS_BIST_CONTROL, 16'hFFFE);
+    expect_ready_stays(2000, "ring: BIST_CONTROL written with bit 0 clear");
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS after a write without bit 0");
+
+    // Forwarding, responses and hop-0 requests mixed, in bursts
+    $display("cycle %0d: ring: forwarded requests and passed responses", cycle);
+    for (int burst = 0; burst < 12; burst++) begin
+      for (int i = 0; i < 20; i++) begin
+        case ($urandom_range(4))
+          0, 1: word = ring_packet(0, $urandom_range(1), 1 + $urandom_range(62), 8'($urandom()), 16'($urandom()));
+          2, 3: word = ring_packet(1, $urandom_range(1), $urandom_range(63), 8'($urandom()), 16'($urandom()));
+          default: word = ring_packet(0, 0, 0, 8'($urandom_range(15)), 16'($urandom()));
+        endcase
+        void'(u_ring.enqueue(word));
+      end
+      u_ring.drain();
+      wait_cycles($urandom_range(40));
+    end
+
+    // Commands still run with the programmed profiles
+    wait_ns(1000.0);
+    for (int i = 0; i < 16; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("ring profiles", 2000);
+
+    // Exact counts of grant and command waits
+    $display("cycle %0d: ring: wait counters", cycle);
+    clear_wait_counters();
+    expect_register(ADDRESS_GRANT_WAIT, 0, "GRANT_WAIT after clearing");
+    expect_register(ADDRESS_COMMAND_WAIT, 0, "COMMAND_WAIT after clearing");
+    expect_register(ADDRESS_CREDIT_WAIT, 0, "CREDIT_WAIT after clearing");
+    expect_register(ADDRESS_SET_WAIT, 0, "SET_WAIT after clearing");
+    u_regfile.grant_mode = GRANT_RANDOM;
+    u_regfile.grant_percent = 50;
+    for (int i = 0; i < 40; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("ring counters", 4000);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    wait_ns(2000.0);
+    $display("cycle %0d: ring: expecting GRANT_WAIT %0d and COMMAND_WAIT %0d", cycle, grant_wait_count,
+             command_wait_count);
+    if (grant_wait_count == 0 || command_wait_count == 0) begin
+      fail("ring: the traffic produced no grant or command waits to count");
+    end
+    expect_register(ADDRESS_GRANT_WAIT, grant_wait_count, "GRANT_WAIT");
+    expect_register(ADDRESS_COMMAND_WAIT, command_wait_count, "COMMAND_WAIT");
+
+    // Any write clears a counter
+    expected_command_wait = command_wait_count;
+    u_ring.write(ADDRESS_GRANT_WAIT, 16'hBEEF);
+    wait_ns(2000.0);
+    grant_wait_count = 0;
+    expect_register(ADDRESS_GRANT_WAIT, 0, "GRANT_WAIT after a write of 0xBEEF");
+    expect_register(ADDRESS_COMMAND_WAIT, expected_command_wait, "COMMAND_WAIT after clearing GRANT_WAIT");
+
+    // A credit hold-back shows in CREDIT_WAIT
+    u_collector.hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1010);
+    end
+    wait_cycles(300);
+    u_collector.hold = 0;
+    run_commands("ring credit wait", 2000);
+    wait_ns(2000.0);
+    read_register(ADDRESS_CREDIT_WAIT, value);
+    if (value == 0) begin
+      fail("ring: CREDIT_WAIT is 0 after a credit hold-back");
+    end
+    read_wait_counters("ring after a credit hold-back");
+
+    // Counters stop at 0xFFFF
+    $display("cycle %0d: ring: saturating GRANT_WAIT and COMMAND_WAIT", cycle);
+    clear_wait_counters();
+    u_regfile.grant_mode = GRANT_NEVER;
+    for (int i = 0; i < 10; i++) begin
+      queue_random_command(4'b1111);
+    end
+    wait_cycles(68000);
+    expect_register(ADDRESS_GRANT_WAIT, 16'hFFFF, "GRANT_WAIT after 68,000 waiting cycles");
+    expect_register(ADDRESS_COMMAND_WAIT, 16'hFFFF, "COMMAND_WAIT after 68,000 waiting cycles");
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    run_commands("ring saturation", 4000);
+    wait_ns(2000.0);
+    expect_register(ADDRESS_GRANT_WAIT, 16'hFFFF, "GRANT_WAIT saturated");
+    clear_wait_counters();
+    expect_register(ADDRESS_GRANT_WAIT, 0, "GRANT_WAIT cleared after saturation");
+    expect_register(ADDRESS_COMMAND_WAIT, 0, "COMMAND_WAIT cleared after saturation");
+    work_done = 1;
+  endtask
+
+  // Resets
+
+  bit ring_activity = 0;
+  bit ring_activity_running = 0;
+
+  // Random profile writes and reads on the ring, which may meet a ring reset
+  task automatic run_ring_activity();
+    logic [15:0] data;
+    bit          received;
+    int          id;
+    ring_activity_running = 1;
+    while (ring_activity) begin
+      repeat ($urandom_range(30, 5)) begin
+        @(posedge ring_clk);
+      end
+      if ($urandom_range(1)) begin
+        id = u_ring.enqueue(ring_packet(0, 1, 0, 8'($urandom_range(3)), 16'($urandom())));
+      end else begin
+        id = u_ring.enqueue(ring_packet(0, 0, 0, 8'($urandom_range(15)), 16'h0000));
+      end
+      u_ring.wait_response(id, data, received);
+    end
+    ring_activity_running = 0;
+  endtask
+
+  task automatic stop_ring_activity();
+    ring_activity = 0;
+    while (ring_activity_running) begin
+      next_cycle();
+    end
+  endtask
+
+  // Random traffic that stays busy until the next reset
+  task automatic start_random_traffic(int commands);
+    u_regfile.grant_mode = GRANT_RANDOM;
+    u_regfile.grant_percent = 80;
+    u_regfile.stray_grants = 0;
+    u_collector.delay = 1 + $urandom_range(1);
+    u_collector.hold_percent = 10;
+    for (int i = 0; i < commands; i++) begin
+      queue_random_command(4'b1111);
+    end
+  endtask
+
+  task automatic calm_traffic();
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+    u_collector.hold_percent = 0;
+    u_collector.hold = 0;
+  endtask
+
+  // Core reset at its minimum length with one command offered from the first cycle after it
+  task automatic core_reset_with_command(int profile);
+    command_queue.delete();
+    queue_command(8'($urandom()), $urandom_range(3), profile, 8'($urandom()));
+    reset_core(16);
+    $display("cycle %0d: core reset released, command offered from this cycle", cycle);
+  endtask
+
+  task automatic test_core_reset();
+    longint         release_cycle;
+    longint         completed;
+    fragment_record record;
+    logic [15:0]    value;
+    cycle_budget = 80000;
+    start_block();
+    program_profiles(16'h0001, 16'h0000, 16'h0003, 16'h0001);
+
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      // Mid-traffic reset at a random phase
+      completed = u_scoreboard.fragments_completed;
+      start_random_traffic(200);
+      while (u_scoreboard.fragments_completed < completed + 20) begin
+        next_cycle();
+      end
+      wait_cycles($urandom_range(11));
+      $display("cycle %0d: core_reset: rst_n low for 16 cycles in mid-traffic, %0d fragments outstanding", cycle,
+               u_scoreboard.outstanding());
+      core_reset_with_command(iteration % 4);
+      calm_traffic();
+      release_cycle = cycle;
+      wait_ready(2000.0, "after the core reset");
+      $display("cycle %0d: core_reset: cmd_ready high %0d cycles after release", cycle, cycle - release_cycle);
+      run_commands("core_reset first command", 2000);
+      record = u_scoreboard.fragments[0];
+      if (record.candidates != 1 || record.profile[0] != u_ring.profile[iteration % 4]) begin
+        fail($sformatf("core_reset: first command after reset expected profile 0x%0h only", u_ring.profile[iteration % 4]));
+      end
+
+      // Credits are back to 16
+      u_collector.hold = 1;
+      for (int i = 0; i < 6; i++) begin
+        queue_random_command(4'b0010);
+      end
+      wait_cycles(600);
+      $display("cycle %0d: core_reset: %0d operand registers sent with credits withheld", cycle,
+               u_collector.outstanding);
+      if (u_collector.outstanding != CREDITS) begin
+        fail($sformatf("cycle %0d: core_reset: %0d operand registers sent after the reset with no credit returned, expected %0d",
+                       cycle, u_collector.outstanding, CREDITS));
+      end
+      u_collector.hold = 0;
+      run_commands("core_reset credits", 2000);
+    end
+
+    // With scan_mode high the reset reaches the registers at the next edge
+    $display("cycle %0d: core_reset: rst_n with scan_mode high", cycle);
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b0;
+    next_cycle();
+    next_cycle();
+    if (cmd_ready) begin
+      fail($sformatf("cycle %0d: core_reset: cmd_ready still high one cycle after rst_n fell with scan_mode high", cycle));
+    end
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(2);
+    scan_mode = 1'b0;
+    wait_ready(2000.0, "after the reset with scan_mode high");
+    for (int i = 0; i < 4; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("core_reset after scan_mode", 2000);
+
+    // Wait counters and BIST status were cleared by the reset
+    wait_ns(2000.0);
+    expect_register(ADDRESS_GRANT_WAIT, grant_wait_count, "GRANT_WAIT after the core reset");
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS after the core reset");
+    read_register(ADDRESS_COMMAND_WAIT, value);
+    if (int'(value) > command_wait_count || int'(value) + 3 < command_wait_count) begin
+      fail($sformatf("core_reset: COMMAND_WAIT %0d, expected %0d less the synchronizer's cycles", value,
+                     command_wait_count));
+    end
+    work_done = 1;
+  endtask
+
+  task automatic test_ring_reset();
+    longint release_cycle;
+    real    release_time;
+    int     id;
+    logic [15:0] data;
+    bit     received;
+    cycle_budget = 80000;
+    start_block();
+    ring_activity = 0;
+
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      program_profiles(16'(1 + iteration % 2), 16'h0000, 16'h0003, 16'h0001);
+      start_random_traffic(120);
+      wait_cycles(200 + $urandom_range(300));
+      $display("cycle %0d: ring_reset: ring_rst_n low for 4 ring cycles in mid-traffic", cycle);
+
+      // A write during the reset is ignored; a read waits for the first ring cycle after it
+      fork
+        reset_ring(4);
+        begin
+          repeat (2) begin
+            @(posedge ring_clk);
+          end
+          void'(u_ring.enqueue(ring_packet(0, 1, 0, ADDRESS_PROFILE0 + 3, 16'h0000), 1));
+          id = u_ring.enqueue(ring_packet(0, 0, 0, ADDRESS_PROFILE0 + 1, 16'h0000));
+        end
+      join
+      release_time = now_ns();
+      release_cycle = cycle;
+      u_ring.wait_response(id, data, received);
+      $display("cycle %0d: ring_reset: first read after the release returned 0x%04h", cycle, data);
+      if (!received) begin
+        fail("ring_reset: read in the first ring cycle after release got no response");
+      end
+      wait_ready(2000.0, "after the ring reset");
+      $display("cycle %0d: ring_reset: cmd_ready high %0d cycles after release", cycle, cycle - release_cycle);
+      run_commands("ring_reset", 6000);
+      calm_traffic();
+      expect_register(ADDRESS_PROFILE0 + 3, PROFILE_RESET, "PROFILE3 after a write during the ring reset");
+      for (int p = 0; p < 4; p++) begin
+        if (core_profile[p] != PROFILE_RESET) begin
+          fail($sformatf("ring_reset: profile %0d model 0x%0h after the ring reset", p, core_profile[p]));
+        end
+      end
+    end
+
+    // Commands taken after cmd_ready returned used the reset profiles
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("ring_reset final", 2000);
+    work_done = 1;
+  endtask
+
+  // Command offered as early as a reset allows
+  logic [63:0] reset_command = '0;
+
+  function automatic void offer_after_reset(int profile);
+    reset_command = make_command(8'($urandom()), $urandom_range(3), profile, 8'($urandom()));
+    command_queue.delete();
+    command_queue.push_back(reset_command);
+  endfunction
+
+  // Reset of one kind (0 core, 1 ring, 2 both, skew in clk cycles), then offer one command
+  task automatic apply_reset(int kind, int skew, int profile);
+    bit core_asserted;
+    bit ring_asserted;
+    case (kind)
+      0: begin
+        offer_after_reset(profile);
+        reset_core(16);
+      end
+      1: begin
+        reset_ring(4);
+        while (!ring_reset_ready_low) begin
+          next_cycle();
+        end
+        offer_after_reset(profile);
+      end
+      default: begin
+        core_asserted = 0;
+        ring_asserted = 0;
+        fork
+          begin
+            if (skew > 0) begin
+              wait_cycles(skew);
+            end
+            core_asserted = 1;
+            reset_core(16);
+          end
+          begin
+            if (skew < 0) begin
+              wait_cycles(-skew);
+            end
+            ring_asserted = 1;
+            reset_ring(4);
+          end
+          begin
+            wait (core_asserted && ring_asserted);
+            offer_after_reset(profile);
+          end
+        join
+      end
+    endcase
+  endtask
+
+  // The offered command must leave correctly, with the expected profile where only one is allowed
+  task automatic fragment_after_reset(logic [15:0] expected_profile, string label);
+    fragment_record record;
+    bit             found;
+    wait_ready(3000.0, label);
+    run_commands(label, 3000);
+    found = 0;
+    for (int f = u_scoreboard.fragments.size() - 1; f >= 0 && !found; f--) begin
+      if (u_scoreboard.fragments[f].command == reset_command) begin
+        record = u_scoreboard.fragments[f];
+        found = record.complete;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("cycle %0d: %s: the command offered after the reset never left", cycle, label));
+      return;
+    end
+    if (expected_profile != 16'hFFFF && (record.candidates != 1 || record.profile[0] != expected_profile)) begin
+      fail($sformatf("cycle %0d: %s: command after the reset modelled with %0d profiles (0x%0h), expected 0x%0h only",
+                     cycle, label, record.candidates, record.profile[0], expected_profile));
+    end
+  endtask
+
+  task automatic test_resets();
+    int          kind;
+    int          skew;
+    int          profile;
+    logic [15:0] value;
+    logic [15:0] expected;
+    real         write_edge;
+    int          steps;
+    string       names [3] = '{"core", "ring", "both"};
+    cycle_budget = 400000;
+    start_block();
+    program_profiles(16'h0001, 16'h0003, 16'h0000, 16'h0002);
+
+    // From random start states
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      kind = iteration % 3;
+      skew = $urandom_range(40) - 20;
+      start_random_traffic(40);
+      ring_activity = 1;
+      fork
+        run_ring_activity();
+      join_none
+      wait_cycles(50 + $urandom_range(500));
+      $display("cycle %0d: resets: %s reset from a random state (skew %0d)", cycle, names[kind], skew);
+      calm_traffic();
+      apply_reset(kind, skew, $urandom_range(3));
+      stop_ring_activity();
+      fragment_after_reset(16'hFFFF, $sformatf("resets random %0d", iteration));
+      wait_ns(1000.0);
+    end
+
+    // Sweep each reset over a profile write's transfer, one clk cycle at a time
+    steps = 0;
+    for (int sweep_kind = 0; sweep_kind < 3; sweep_kind++) begin
+      $display("cycle %0d: resets: %s reset swept over a profile write", cycle, names[sweep_kind]);
+      for (int offset = -8; offset < 72; offset++) begin
+        profile = (offset + 8) % 4;
+        value = (u_ring.profile[profile] + 16'(1 + $urandom_range(2))) & 16'h0003;
+        @(posedge ring_clk);
+        #(ring_period_ns * 0.05 * 1ns);
+        void'(u_ring.enqueue(ring_packet(0, 1, 0, ADDRESS_PROFILE0 + 8'(profile), value)));
+        write_edge = now_ns() + ring_period_ns * 0.95;
+        if (write_edge + real'(offset) * period_ns > now_ns()) begin
+          #((write_edge + real'(offset) * period_ns - now_ns()) * 1ns);
+        end
+        apply_reset(sweep_kind, (sweep_kind == 2) ? (offset % 7) - 3 : 0, profile);
+
+        // A write held back by the ring reset lands after it, so either value is allowed
+        u_ring.drain();
+        if (sweep_kind == 0) begin
+          expected = value;
+        end else if (u_ring.profile_performed_time[profile] < u_ring.reset_fall_time) begin
+          expected = PROFILE_RESET;
+        end else begin
+          expected = 16'hFFFF;
+        end
+        fragment_after_reset(expected, $sformatf("resets %s sweep %0d", names[sweep_kind], offset));
+        steps++;
+      end
+    end
+    $display("cycle %0d: resets: %0d sweep steps done", cycle, steps);
+    work_done = 1;
+  endtask
+
+  // Run
+
+  initial begin
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("sram_stuck_bit=%d", stuck_bit)) begin
+      stuck_bit = -1;
+    end
+    void'($urandom(seed));
+    u_scoreboard.verbose = $test$plusargs("verbose");
+    u_ring.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("failure_limit=%d", failure_limit));
+    u_ring.period_ns = ring_period_ns;
+    $display("dibbler_shf_tb: test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns);
+
+    fork
+      forever begin
+        #(period_ns * 0.5 * 1ns);
+        clk = ~clk;
+      end
+      begin
+        #(ring_period_ns * 0.37 * 1ns);
+        forever begin
+          #(ring_period_ns * 0.5 * 1ns);
+          ring_clk = ~ring_clk;
+        end
+      end
+      forever begin
+        @(posedge clk);
+        cycle++;
+        #(period_ns * 0.25 * 1ns);
+        drive_cycle();
+        #(period_ns * 0.5 * 1ns);
+        sample_cycle();
+      end
+      begin
+        wait (cycle > 0);
+        forever begin
+          @(posedge clk);
+          if (cycle > cycle_budget) begin
+            fail($sformatf("watchdog: test %s ran past its budget of %0d cycles", test_name, cycle_budget));
+            $display("BENCH FAIL watchdog");
+            $finish;
+          end
+        end
+      end
+    join_none
+
+    u_regfile.fill_random();
+    fill_memory(15);
+    run_test();
+
+    // Verdict
+    if (u_scoreboard.operands_checked == 0 || !work_done) begin
+      fail($sformatf("test %s did no work (%0d operand registers checked)", test_name,
+                     u_scoreboard.operands_checked));
+    end
+    $display("dibbler_shf_tb: test %s, %0d commands, %0d operand registers checked, %0d ring packets, %0d cycles",
+             test_name, commands_accepted, u_scoreboard.operands_checked, u_ring.packets_checked, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
