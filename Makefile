@@ -1,0 +1,37 @@
+# Dibbler-SHF build
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+export TMPDIR := /tmp
+
+.PHONY: all ci model-test xcheck bench-tile bench-top early signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# Reference model tests, which also hold the generated ROM and vectors to their generators
+model-test:
+	@echo "model-test: pytest on the reference model"
+	$(PYTHON) -m pytest -q model
+
+# Four-state check of control outputs after reset
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Sign-off's bench checks on the sources
+bench-top:
+	$(SIGNOFF) run signoff/dibbler_shf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
+
+bench-tile:
+	$(SIGNOFF) run signoff/shf_tile.toml --only lock,design,bench --out build/signoff/ci-tile
+
+# Constraints of every level before routing
+early: tile-early top-early
+
+ci: model-test xcheck bench-top bench-tile tile-place early check-floorplan
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf build/*
