@@ -1119,6 +1119,7 @@ module dibbler_shf_tb;
       end
     end
     fall_cycle = cycle;
+    end_bound = ((drained_cycle > fall_cycle) ? drained_cycle : fall_cycle) + 2000 + 100;
     $display("cycle %0d: %s: cmd_ready low after the BIST start", cycle, label);
 
     // Follow the status until cmd_ready returns
@@ -1133,12 +1134,12 @@ module dibbler_shf_tb;
         rank = bist_rank(int'(status));
         status_trace = {status_trace, $sformatf(" %0d", status)};
       end
-      if (cycle > fall_cycle + 40000) begin
-        fail($sformatf("cycle %0d: %s: cmd_ready never returned after the BIST", cycle, label));
+      if (cycle > end_bound) begin
+        fail($sformatf("cycle %0d: %s: cmd_ready still low at cycle %0d, 2,000 cycles after the block was idle, BIST_STATUS %0d",
+                       cycle, label, end_bound, status));
         return;
       end
     end
-    end_bound = ((drained_cycle > fall_cycle) ? drained_cycle : fall_cycle) + 2000 + 100;
     $display("cycle %0d: %s: cmd_ready high again in cycle %0d, %0d cycles after it fell", cycle, label,
              ready_rise_cycle, ready_rise_cycle - fall_cycle);
     if (ready_rise_cycle > end_bound) begin
@@ -1216,10 +1217,13 @@ module dibbler_shf_tb;
 
   // BIST started with one fragment half read and another command queued
   task automatic test_bist_traffic();
-    real         response_time;
-    logic [15:0] status;
-    longint      drained;
-    longint      start_cycle;
+    real            response_time;
+    logic [15:0]    status;
+    longint         drained;
+    longint         start_cycle;
+    longint         accepted_before;
+    int             held_groups [2];
+    fragment_record record;
     cycle_budget = 60000;
     start_block();
     program_profiles(16'h0000, 16'h0001, 16'h0002, 16'h0003);
@@ -1285,6 +1289,47 @@ module dibbler_shf_tb;
       queue_random_command(4'b1111);
     end
     run_commands("bist_traffic final", 2000);
+
+    // Grant an FP8 command only its first group
+    accepted_before = commands_accepted;
+    start_cycle = cycle;
+    queue_command(8'($urandom()), 0, 1, 8'hD4);
+    while (!(commands_accepted > accepted_before
+             && u_regfile.granted[0] >= u_scoreboard.fragments.size() * 4 - 3
+             && u_regfile.granted[1] >= u_scoreboard.fragments.size() * 4 - 3)) begin
+      next_cycle();
+      if (cycle > start_cycle + 2000) begin
+        fail("bist_traffic: command 0xD4 was not granted its first group");
+        break;
+      end
+    end
+    u_regfile.grant_mode = GRANT_NEVER;
+
+    // Let its even group reach the operand register
+    wait_cycles(30);
+    record = u_scoreboard.fragments[u_scoreboard.fragments.size() - 1];
+    for (int p = 0; p < 2; p++) begin
+      held_groups[p] = int'(u_regfile.granted[p]) - 4 * (u_scoreboard.fragments.size() - 1);
+    end
+    if (record.tag != 8'hD4 || record.candidates != 1 || !record.profile[0][0] || record.seen != 0
+        || held_groups[0] != 1 || held_groups[1] != 1) begin
+      fail($sformatf("cycle %0d: bist_traffic: command 0x%02h, profile 0x%04h, %0d and %0d groups granted, %0d operands out; expected FP8 0xD4 with one group and none out",
+                     cycle, record.tag, record.profile[0], held_groups[0], held_groups[1], record.seen));
+    end
+    $display("cycle %0d: bist_traffic: FP8 command 0xD4 has its even group read and its odd group ungranted, core reset",
+             cycle);
+
+    // Reset the core, then run a BIST on the idle block
+    reset_core(16);
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    wait_ready(2000.0, "after the core reset with an FP8 even group held");
+    queue_command(8'($urandom()), 1, 0, 8'hE5);
+    run_commands("bist_traffic after the reset", 2000);
+    run_bist(BIST_PASSED, cycle, "bist_traffic after the reset");
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("bist_traffic last", 2000);
     work_done = 1;
   endtask
 
