@@ -30,7 +30,7 @@ bench-tile:
 # Constraints of every level before routing
 early: tile-early top-early
 
-ci: model-test xcheck bench-top bench-tile tile-place early check-floorplan
+ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check-floorplan early
 	@echo "ci: all steps passed"
 
 clean:

@@ -1,0 +1,163 @@
+# Dibbler-SHF top level constraints
+
+# Mode
+# Sign-off reads this file once for each of its modes (func, shift). The flow
+# leaves the mode unset, so scan_en stays free and shift paths get hold repair.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# Core clock
+if {$mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 1000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The staging SRAMs have only a typical view, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Test mode pins
+if {$mode eq "func"} {
+  # Functional mode holds scan off, so that only functional paths are timed.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Functional mode holds the scan enable low for the same reason.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Shift mode holds scan on, so that only the chains are timed.
+  set_case_analysis 1 [get_ports scan_mode]
+  # Shift mode holds the scan enable high for the same reason.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Port groups
+set rf_inputs [get_ports {rf0_gnt rf0_rvalid rf0_rdata[*] rf1_gnt rf1_rvalid rf1_rdata[*]}]
+set rf_outputs [get_ports {rf0_req rf0_addr[*] rf1_req rf1_addr[*]}]
+set cmd_inputs [get_ports {cmd_valid cmd_data[*]}]
+set cmd_outputs [get_ports cmd_ready]
+set opd_inputs [get_ports opd_credit]
+set opd_outputs [get_ports {opd_valid opd_data[*] opd_tag[*] opd_index[*] opd_last}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+if {$mode eq "shift"} {
+  # Core ports in scan shift
+  set core_inputs [concat $rf_inputs $cmd_inputs $opd_inputs $scan_inputs]
+  set core_outputs [concat $rf_outputs $cmd_outputs $opd_outputs $scan_outputs]
+  set_input_delay {*}$core_outside -max 4500 $core_inputs
+  set_input_delay {*}$core_outside -min 0 $core_inputs
+  set_output_delay {*}$core_outside -max 4500 $core_outputs
+  set_output_delay {*}$core_outside -min 0 $core_outputs
+
+  # Ring ports in scan shift
+  set_input_delay {*}$ring_outside -max 4500 $ring_inputs
+  set_input_delay {*}$ring_outside -min 0 $ring_inputs
+  set_output_delay {*}$ring_outside -max 4500 $ring_outputs
+  set_output_delay {*}$ring_outside -min 0 $ring_outputs
+} else {
+  # Register-file read ports
+  set_input_delay {*}$core_outside -max 400 $rf_inputs
+  set_input_delay {*}$core_outside -min 0 $rf_inputs
+  set_output_delay {*}$core_outside -max 400 $rf_outputs
+  set_output_delay {*}$core_outside -min 0 $rf_outputs
+
+  # Command port
+  set_input_delay {*}$core_outside -max 500 $cmd_inputs
+  set_input_delay {*}$core_outside -min 0 $cmd_inputs
+  set_output_delay {*}$core_outside -max 500 $cmd_outputs
+  set_output_delay {*}$core_outside -min 0 $cmd_outputs
+
+  # Operand port and credit return
+  set_input_delay {*}$core_outside -max 550 $opd_inputs
+  set_input_delay {*}$core_outside -min 0 $opd_inputs
+  set_output_delay {*}$core_outside -max 550 $opd_outputs
+  set_output_delay {*}$core_outside -min 0 $opd_outputs
+
+  # Register ring
+  set_input_delay {*}$ring_outside -max 4500 $ring_inputs
+  set_input_delay {*}$ring_outside -min 0 $ring_inputs
+  set_output_delay {*}$ring_outside -max 4500 $ring_outputs
+  set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+  # Scan ports
+  # scan_in reaches only the flops' scan inputs, which func ignores while it holds
+  # scan_en low, so it takes a nominal 100 ps. The chains are timed in shift.
+  set_input_delay {*}$core_outside -max 100 $scan_inputs
+  set_input_delay {*}$core_outside -min 0 $scan_inputs
+  set_output_delay {*}$core_outside -max 500 $scan_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_outputs
+}
+
+# Asynchronous resets
+if {$mode ne "shift"} {
+  set_input_delay {*}$core_outside 0 [get_ports rst_n]
+  set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+  # rst_n is asserted at any time and reaches only the core reset synchronizer,
+  # so its delay is bounded to one core period and it has no hold check.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+  # No hold check on rst_n, which the core reset synchronizer samples asynchronously.
+  set_false_path -hold -from [get_ports rst_n]
+  # ring_rst_n reaches only the ring reset synchronizer and is bounded to one ring period.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+  # No hold check on ring_rst_n, which the ring reset synchronizer samples asynchronously.
+  set_false_path -hold -from [get_ports ring_rst_n]
+} else {
+  # Scan mode bypasses the synchronizers, so the resets are timed as shift inputs.
+  set_input_delay {*}$core_outside -max 4500 [get_ports rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$ring_outside -max 4500 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+}
+
+# Clock domain crossings
+# The profile handshake and the ring status cross through two-stage synchronizers.
+# A crossing is bounded to one core period, so that a word held by the handshake
+# settles well before the far side samples it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# No hold check from clk to ring_clk, which are asynchronous.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The ring-to-core crossings take the same one-period bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# No hold check from ring_clk to clk, which are asynchronous.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Scan enable in the flow
+if {$mode eq "flow"} {
+  # The flow leaves scan_en and scan_mode free only so that the shift paths get
+  # hold repair. Both change at the 100 MHz shift rate, so their setup is checked
+  # over ten core cycles.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
+  # Their hold check stays on the launching edge.
+  set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+}

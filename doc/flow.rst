@@ -1,0 +1,235 @@
+Physical flow
+=============
+
+Dibbler-SHF is built in two levels with OpenROAD-flow-scripts (ORFS) on the ASAP7 kit. The crossbar tile ``shf_tile`` is hardened once and placed eight times in the top level ``dibbler_shf``, beside the 16 staging SRAMs. Each level has its own configuration under ``flow/``, its constraints under ``constraints/`` and its sign-off configuration under ``signoff/``. The flow writes into ``build/flow/tile`` and ``build/flow/top``.
+
+Running the flow
+----------------
+
+The targets are in ``flow/flow.mk``. Each stage keeps a hash of its inputs (sources, constraints, settings, hooks and the previous stage's hash) in ``build/flow/stamps``, and runs again only when that hash changes. Every run uses four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make tile-synth``
+     - tile netlist, ``1_2_yosys.v``
+   * - ``make tile-floorplan``
+     - outline, pins, scan flops, taps and power grid
+   * - ``make tile-place``
+     - global and detailed placement, chains stitched by location
+   * - ``make tile-cts``
+     - clock tree, then setup and hold repair against the built tree
+   * - ``make tile-abstract``
+     - the tile's LEF and a Liberty view for each of the slow, fast and typical corners, each written in its own session and copied to ``build/views``
+   * - ``make tile-early``
+     - ``signoff run --early`` on the placed tile
+   * - ``make top-synth``, ``make top-floorplan``, ``make top-place``
+     - the same stages for the top level, with the tile's views
+   * - ``make check-floorplan``, ``make check-floorplan-top``
+     - ``scripts/check_floorplan.py`` on the placed tile or top
+   * - ``make test-check-floorplan``
+     - the floorplan check on a known bad floorplan, which it must fail
+
+To see one stage's timing, run ``flow/scripts/timing.tcl`` through ORFS's ``run`` target with ``TIMING_STAGE`` set to the stage's database name (``3_place``, ``4_cts``).
+
+Settings common to both levels
+------------------------------
+
+Synthesis maps at the slow corner (``CORNER = WC``) with ``ASAP7_USE_VT = LVT RVT SLVT``, so flops and clock buffers are LVT. The adder map is left empty. The platform sets ``DONT_USE_CELLS`` itself, so the full list goes on make's command line with ``DFFHQx4`` added, because that flop has no scan twin. Repair runs at both corners (``CORNERS = slow fast``) with a hold margin of 10 ps, which covers the 4 to 6 ps by which hold inside a tile reads worse in flat timing.
+
+The port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The clock tree step therefore skips its own repair, and ``flow/scripts/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set before it repairs setup and hold. The SDCs take the mode from ``SIGNOFF_MODE``. The flow leaves it unset, so ``scan_en`` and ``scan_mode`` stay free and the shift paths get hold repair, while sign-off holds them at 0 in ``func`` and at 1 in ``shift``.
+
+Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement.
+
+Tile
+----
+
+Synthesis
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - synthesized, as mapped by ABC
+     - 30,817
+     - 3,119.2
+   * - of which ABC buffers
+     - 4,953
+     - 451.4
+   * - logic without the buffers
+     - 25,864
+     - 2,667.8
+   * - of which flops (``DFFHQNx1``)
+     - 898
+     - 261.9
+   * - scan flops in their place (``SDFHx1``)
+     - 898
+     - 327.3
+
+The tile holds 25,864 cells without the ABC buffers, 12% above the estimate of 23,000, and 30,817 as mapped. Timing-driven global placement removes the ABC buffers and buffers the nets again, so the logic area is the one to size the tile by. The crossbar itself is most of it: each of the 256 output bits is a 64:1 multiplexer of about 90 gates.
+
+Outline
+~~~~~~~
+
+The tile's height is the tile band of the top, 100 um, and its width follows from 52% utilization, because the crossbar is wire-bound:
+
+- The logic (2,667.8 um2) and the scan flops' extra area (898 x 0.0729 um2) make 2,733 um2.
+- At 52% this needs 5,256 um2 of core. With a core of 366 rows (98.82 um) that is 53.19 um wide, rounded up to 988 sites (53.352 um).
+- A margin of two rows and ten sites on every side gives a die of 54.432 x 99.9 um. Its core is 5,272 um2, so the placed logic starts at 51.8%.
+
+This is 6.4 um wider than the planned 48 um. The 48% left free also holds a second crossbar stage (576 flops, about 210 um2, 56% in all) if placement of the top ever calls for one, so the tile outline need not grow for it.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+Pins are on M5 and are placed by ``flow/shf_tile/floorplan.tcl``. The south edge holds, for each output index in order, its six select bits and the four bits of the staging element of the same index, so each output's selects lie under its own column. Clock, reset, ``stage_valid`` and the scan controls are at the center of the south edge. Scan chain 0 enters at the west end and leaves at the center, chain 1 enters at the center and leaves at the east end. The 257 crossbar outputs are on the north edge in output order.
+
+The grid has M1 and M2 rails on every row, M5 straps at the stock 5.4 um pitch to feed the thin M2 rails, and M6 straps at 10.8 um, which are the tile's supply pins and leave the crossbar more horizontal tracks. Signals route on M2 to M6.
+
+Port budgets
+~~~~~~~~~~~~
+
+The tile's port budgets come from the top floorplan. The minimum delays are the earliest arrivals that the top can produce, so that the tile does not pad its short input paths for an arrival that never comes. The top must deliver at least these, and the tile's Liberty views carry the matching hold checks at its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``stage_data``
+     - 600 ps in, at least 150 ps
+     - SRAM clock-to-output 218 ps, 240 ps with its 10% derate, then the set multiplexer (about 60 ps at SS), the climb out of the pin channel and about 40 um of spine with repeaters (about 150 ps), and 150 ps left for skew between the SRAM and tile clocks. The earliest arrival is the clock-to-output with its early derate (196 ps) less about 45 ps of skew.
+   * - ``stage_select``, ``stage_valid``, ``rst_n``
+     - 450 ps in, at least 30 ps
+     - a register at the south center (about 60 ps clock-to-output), then about 200 um of M5 and M6 with three repeaters and the fanout to eight tiles (about 300 ps), and about 90 ps of margin. The three repeaters alone take more than 30 ps at FF.
+   * - ``xbar_data``, ``xbar_valid``
+     - 500 ps out
+     - the north band's registers take the other 500 ps: up to 100 um of route (about 200 ps), setup (about 40 ps), 30 ps of uncertainty and the rest as margin
+   * - ``scan_in``, ``scan_out``
+     - 450 ps in, 500 ps out
+     - as the controls and outputs in ``func``, 4.5 ns in ``shift``
+
+Results
+~~~~~~~
+
+ABC maps most gates to SLVT, so ``flow/scripts/lvt_swap.tcl`` moves every gate to LVT after the floorplan, and repair brings SLVT back only where a path needs it. The clock tree is built from BUFx12 with clock wires estimated on M5 (``flow/scripts/wire_rc.tcl``). Timing is read at SS (0.63 V, 100 C) with 5% derate and 30 ps of setup uncertainty, with ideal clocks after placement and the built tree after clock tree synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Target
+     - Placed
+     - Clock tree
+   * - worst setup slack, every path
+     - above -50 ps
+     - +206.4 ps
+     - +202.2 ps
+   * - crossbar (``element_q`` to ``output_q``)
+     -
+     - +248.2 ps
+     - +207.7 ps
+   * - ``stage_data`` to ``element_q``
+     -
+     - +310.5 ps
+     -
+   * - ``output_q`` to ``xbar_data``
+     -
+     - +265.7 ps
+     -
+   * - worst hold slack, SS and FF
+     - 0
+     - before repair
+     - +8.7 ps, +10.0 ps
+   * - hold buffers
+     -
+     -
+     - 219
+   * - cells without taps
+     -
+     - 28,712
+     - 29,110
+   * - SLVT share
+     - at most 35%
+     - 0.0%
+     - 0.1%
+   * - utilization (cells and taps)
+     - 52% before placement
+     - 57.1%
+     - 58.0%
+   * - scan chains
+     - two of about 450
+     - 449 and 449
+     - 449 and 449
+
+The worst setup path after placement and after the tree is the ``xbar_valid`` output. The flow leaves ``scan_en`` and ``scan_mode`` free, and times them over ten core cycles, because they change at the 100 MHz shift rate. The crossbar's own path is a flop, a three-stage buffer tree for the element's fanout of 64 (about 270 ps) and four levels of the multiplexer (about 220 ps).
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The first cut of 480 x 300 um assumed 48 um tiles. With the tile at 54.432 um the row starts at x = 44 um, east of the keep-out and the strap detour beside it, and eight tiles with 4 um channels end at 507.5 um. The top is therefore 512 x 300 um (1.7:1), with the bands of the floorplan unchanged. A second crossbar stage fits inside each tile, as derived above, so the row keeps its length.
+
+Floorplan
+~~~~~~~~~
+
+``flow/dibbler_shf/floorplan.py`` computes the plan from the outline and the two macros' LEF sizes, and the floorplan hooks apply it to the macros that they find by master name (``shf_tile``, ``fakeram7_64x256``).
+
+- The tiles stand in one row from y = 150 um in the order of their index, with 4 um channels.
+- Each SRAM block is centered under its own four tiles, the west block holding macro 0 of every bank and the east block macro 1. Pair columns 0 to 3 run west to east, bank p at y = 20 um and bank p + 4 above it. Columns 0 and 2 are flipped MY, so that each pair of columns faces a 35 um pin channel.
+- The keep-out (8, 175) to (38, 205) um holds a placement blockage and routing obstructions on M1 to M7.
+- Pins are spread on M5 along the south edge in the planned order, the operand pins over the east half of the north edge, and the clocks, resets, ring and scan pins on M4 along the west edge between y = 20 and 165 um.
+- The rows that cross the keep-out are cut in two, because tap insertion does not honor the placement blockage.
+
+The top's flops are swapped to SDFH after the floorplan, as in the tile. Its chains, which join the tiles' chains through lockup latches, are not stitched yet.
+
+Power grid
+~~~~~~~~~~
+
+The top has M1 and M2 rails, M5 and M6 straps at 5.4 um over the top logic, and M7 straps at 10.8 um that cross the tiles and land on their M6 pins. The SRAMs' M4 supply stripes are joined to the M5 straps over them. M8 and M9 carry only power. They allow straps of at most 2 um, so each net takes 1.6 um of every 5.2 um, 31% of each layer. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um to meet the deck's via spacing. The routing obstructions of the keep-out stop every strap on M1 to M7 there, and M8 and M9 cross it.
+
+Placement
+~~~~~~~~~
+
+Routability-driven global placement did not converge on the top: it inflated cells and returned to its snapshot in every round, with the overflow between 0.6 and 0.8 after 5,000 iterations. The top is therefore placed for timing alone (``GPL_ROUTABILITY_DRIVEN = 0``), and ``flow/scripts/congestion.tcl`` judges the result by a global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Placed top
+   * - cells without taps (with 8 tiles and 16 SRAMs)
+     - 37,191
+   * - worst setup slack in ``func`` (SS, ideal clocks)
+     - +53.5 ps
+   * - worst hold slack before repair (FF)
+     - -20.5 ps
+   * - global route overflow
+     - 0, at 13.9% usage
+   * - utilization of the core left free by the macros
+     - 6.0%
+
+The worst path runs from a select register in ``shf_read_seq`` to tile 7's ``stage_select`` pins, which it reaches 868 ps into the cycle through seven buffer stages. Synthesis merges the select registers of equal value and keeps two of the 384, each of which drives 768 tile pins. The path meets only because the tile has 410 ps to spare behind its 450 ps budget.
+
+Constraints
+-----------
+
+Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded by one period of their own clock, and the crossings between ``clk`` and ``ring_clk`` are bounded to one core period, each without a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` runs in ``openroad -python`` on a database or a DEF and holds it to the targets of its level: utilization, the keep-out free of cells and of M1 to M7 shapes, pin edges and the west pin gap, macro orientations (SRAMs R0 or MY, tiles R0), channels between tiles of at most 12 um, the configured top routing layer and no signal wire above it, and scan chains from every ``scan_in`` to its ``scan_out`` that hold every scan flop. ``tests/check_floorplan_bad.sh`` runs it on ``tests/cases/floorplan_bad.def``, which holds an SRAM in MX and the clock pin on the north edge, and passes only if the check fails on both.

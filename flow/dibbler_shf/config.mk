@@ -1,0 +1,67 @@
+# Dibbler-SHF top level flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/dibbler_shf
+TILE_VIEWS := $(PROJECT_ROOT)/build/views
+export FLOW_SCRIPTS_DIR = $(PROJECT_ROOT)/flow/scripts
+export TOP_FLOW_DIR = $(TOP_FLOW)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = dibbler_shf
+export DESIGN_NICKNAME = dibbler_shf
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/shf_pkg.sv \
+                       $(filter-out %/shf_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dibbler_shf.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Hard macros
+# The tile enters as its own abstract and timing views, one view a corner.
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export TILE_LEF = $(TILE_VIEWS)/shf_tile.lef
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/shf_tile_slow.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Timing corners for repair
+# The SRAM has only a typical view, so both corners read it and the SDC derates it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/shf_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/shf_tile_fast.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+export DIE_AREA = 0 0 512.0 300.0
+export CORE_AREA = 1.08 1.08 510.948 298.89
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Placement
+# Routability-driven placement reverted to its snapshot for 14 rounds without
+# converging, so the top is placed for timing and judged by global routing.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Parasitic estimates, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/wire_rc.tcl
+
+# Clock tree and repair after it
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,115 @@
+# Physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_CORES := 4
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after floorplan.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Run ORFS: level name, work folder, targets
+orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(2) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(3)
+
+# Run a stage only when the content of its inputs has changed
+# Arguments: stamp name, input files, commands. The stamp holds a hash of the
+# inputs, the previous stage's stamp among them.
+define stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# Tile inputs by stage
+TILE_RTL := rtl/shf_pkg.sv rtl/shf_clock_gate.sv rtl/shf_tile.sv
+TILE_SDC := constraints/shf_tile.sdc
+TILE_CONFIG := flow/shf_tile/config.mk
+TILE_FLOORPLAN := flow/shf_tile/floorplan.tcl flow/shf_tile/pdn.tcl flow/scripts/pins.tcl \
+	flow/scripts/scan_chains.tcl flow/scripts/lvt_swap.tcl flow/scripts/wire_rc.tcl
+TILE_PLACE := flow/shf_tile/global_place.tcl
+TILE_CTS := flow/scripts/post_cts.tcl
+TILE_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-early
+.PHONY: top-synth top-early top-floorplan top-place check-floorplan check-floorplan-top test-check-floorplan
+
+tile-synth:
+	$(call stage,tile-synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),\
+	  $(call orfs,shf_tile,tile,clean_synth) && $(call orfs,shf_tile,tile,synth))
+
+tile-floorplan: tile-synth
+	$(call stage,tile-floorplan,$(FLOW_STAMPS)/tile-synth $(TILE_FLOORPLAN),\
+	  $(call orfs,shf_tile,tile,clean_floorplan) && $(call orfs,shf_tile,tile,floorplan))
+
+tile-place: tile-floorplan
+	$(call stage,tile-place,$(FLOW_STAMPS)/tile-floorplan $(TILE_PLACE),\
+	  $(call orfs,shf_tile,tile,clean_place) && $(call orfs,shf_tile,tile,place))
+
+tile-cts: tile-place
+	$(call stage,tile-cts,$(FLOW_STAMPS)/tile-place $(TILE_CTS),\
+	  $(call orfs,shf_tile,tile,clean_cts) && $(call orfs,shf_tile,tile,cts))
+
+# Tile views, one session a corner, copied to build/views for the top
+TILE_VIEW_STAGE ?= 4_cts
+TILE_VIEWS := build/views
+tile_view = $(call orfs,shf_tile,tile,run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl \
+	VIEW_STAGE=$(TILE_VIEW_STAGE) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1))
+
+tile-abstract: tile-cts
+	$(call stage,tile-abstract,$(FLOW_STAMPS)/tile-cts flow/scripts/tile_views.tcl,\
+	  $(call tile_view,slow) && $(call tile_view,fast) && $(call tile_view,typical) && \
+	  mkdir -p $(TILE_VIEWS) && \
+	  cp $(TILE_RESULTS)/shf_tile.lef $(TILE_RESULTS)/shf_tile_slow.lib \
+	    $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib $(TILE_VIEWS)/)
+
+# Constraints and taps of the placed tile
+tile-early: tile-place
+	signoff run signoff/shf_tile.toml --early $(TILE_RESULTS)/3_place.odb \
+	  --out build/signoff-early-tile
+
+# Top inputs by stage
+TOP_SDC := constraints/dibbler_shf.sdc
+TOP_CONFIG := flow/dibbler_shf/config.mk
+TOP_FLOORPLAN := flow/dibbler_shf/floorplan.tcl flow/dibbler_shf/floorplan.py \
+	flow/dibbler_shf/macro_place.tcl flow/dibbler_shf/pdn.tcl flow/scripts/pins.tcl \
+	flow/scripts/scan_chains.tcl flow/scripts/lvt_swap.tcl
+TOP_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/base
+
+top-synth: tile-abstract
+	$(call stage,top-synth,$(FLOW_STAMPS)/tile-abstract $(wildcard rtl/*.sv) $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
+	  $(call orfs,dibbler_shf,top,clean_synth) && $(call orfs,dibbler_shf,top,synth))
+
+top-floorplan: top-synth
+	$(call stage,top-floorplan,$(FLOW_STAMPS)/top-synth $(TOP_FLOORPLAN),\
+	  $(call orfs,dibbler_shf,top,clean_floorplan) && $(call orfs,dibbler_shf,top,floorplan))
+
+top-place: top-floorplan
+	$(call stage,top-place,$(FLOW_STAMPS)/top-floorplan,\
+	  $(call orfs,dibbler_shf,top,clean_place) && $(call orfs,dibbler_shf,top,place))
+
+# Constraints of the synthesized top, whose placement CI leaves out
+top-early: top-synth
+	signoff run signoff/dibbler_shf.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff-early-top
+
+# Floorplan and scan targets of the placed designs
+check-floorplan: tile-place
+	openroad -python -exit scripts/check_floorplan.py -- --level tile \
+	  --config $(TILE_CONFIG) $(TILE_RESULTS)/3_place.odb
+
+check-floorplan-top: top-place
+	openroad -python -exit scripts/check_floorplan.py -- --level top \
+	  --config $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
+
+# The floorplan check must fail on a known bad floorplan
+test-check-floorplan:
+	sh tests/check_floorplan_bad.sh

@@ -1,0 +1,4 @@
+# Crossbar tile scan chains by location
+
+source $::env(FLOW_SCRIPTS_DIR)/scan_chains.tcl
+scan_chains::stitch $::env(SCAN_CHAINS)

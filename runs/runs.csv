@@ -1,0 +1,12 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+001-tile-synth,uncommitted,shf_tile,synthesis,,,,,,3119.2,30817
+002-tile-place,uncommitted,shf_tile,detailed placement,0.000,0.000,-0.010,,,2975.9,28692
+003-tile-early,uncommitted,shf_tile,early sign-off,,,,,,,
+004-tile-cts,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.008,,,3131.1,30580
+005-tile-lvt,uncommitted,shf_tile,detailed placement,0.000,0.000,-0.009,,,2979.7,28698
+006-tile-input-hold,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.007,,,3025.4,29088
+007-top-floorplan,uncommitted,dibbler_shf,floorplan and power grid,,,,,,,29501
+008-scan-enable,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.009,,,3027.2,29110
+009-top-place,uncommitted,dibbler_shf,detailed placement,0.000,0.000,-0.021,0,,4481.7,37191
+010-top-early,uncommitted,dibbler_shf,early sign-off,,,,,,,
+011-bench-mutants,7db947e,dibbler_shf,RTL bench and mutants,,,,,,,
