@@ -156,8 +156,12 @@ module dibbler_shf
     .sync_rst_n  (ring_reset_seen_n)
   );
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = '0;
+  logic [TILES*TILE_SCAN_CHAINS-1:0] tile_scan_out;
+
+  // Gate scan outputs by scan mode
+  // Chains 0 to 15 pass one tile chain each, and the top's own flops join them
+  // after placement. Chains 16 (core) and 17 (ring) hold top flops alone.
+  assign scan_out = scan_mode ? {{(SCAN_CHAINS - TILES*TILE_SCAN_CHAINS){1'b0}}, tile_scan_out} : '0;
 
   // Commands
   shf_cmd_queue u_cmd_queue (
@@ -321,7 +325,7 @@ module dibbler_shf
       .scan_mode    (scan_mode),
       .scan_en      (scan_en),
       .scan_in      (scan_in[t*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
-      .scan_out     (),
+      .scan_out     (tile_scan_out[t*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
       .stage_valid  (stage_valid),
       .stage_data   (tile_stage_data[t]),
       .stage_select (stage_select),
