@@ -7,6 +7,7 @@
     "rtl/shf_reset_sync.sv",
     "rtl/shf_tile.sv",
     "rtl/shf_select_table.sv",
+    "rtl/shf_select_stage.sv",
     "rtl/shf_cmd_queue.sv",
     "rtl/shf_scheduler.sv",
     "rtl/shf_rf_capture.sv",

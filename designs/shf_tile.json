@@ -26,6 +26,7 @@
       "rtl/shf_sync.sv",
       "rtl/shf_reset_sync.sv",
       "rtl/shf_select_table.sv",
+      "rtl/shf_select_stage.sv",
       "rtl/shf_cmd_queue.sv",
       "rtl/shf_scheduler.sv",
       "rtl/shf_rf_capture.sv",

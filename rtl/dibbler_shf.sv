@@ -79,13 +79,12 @@ module dibbler_shf
   logic [MACRO_BITS-1:0]           pair_high [PAIRS];
   logic [GROUP_BITS-1:0]           stage_bus;
   logic                            stage_valid;
-  logic [ELEMENTS*SELECT_BITS-1:0] stage_select;
+  logic [ELEMENTS*SELECT_BITS-1:0] tile_select [TILES];
   logic [WINDOW*TILE_BITS-1:0]     tile_stage_data [TILES];
 
-  // Read sequencer and select table
+  // Read sequencer
   logic                            credit_return_q;
   logic [1:0]                      read_group;
-  logic [ELEMENTS*SELECT_BITS-1:0] table_select;
   logic                            read_issue;
   logic                            group_format;
   logic                            group_saturate;
@@ -267,13 +266,6 @@ module dibbler_shf
     end
   end
 
-  // Select table
-  shf_select_table u_select_table (
-    .layout (queue_layout),
-    .group  (read_group),
-    .select (table_select)
-  );
-
   // Staging reads
   shf_read_seq u_read_seq (
     .clk               (clk),
@@ -286,7 +278,6 @@ module dibbler_shf
     .read_saturate     (queue_saturate),
     .read_tag          (queue_tag),
     .read_group        (read_group),
-    .select            (table_select),
     .test_mode         (test_mode),
     .test_read_enable  (test_read_enable),
     .test_read_address (test_read_address),
@@ -296,7 +287,6 @@ module dibbler_shf
     .retire            (queue_retire),
     .stage_set         (stage_set),
     .stage_valid       (stage_valid),
-    .stage_select      (stage_select),
     .group_format      (group_format),
     .group_saturate    (group_saturate),
     .group_tag         (group_tag),
@@ -319,6 +309,15 @@ module dibbler_shf
       end
     end
 
+    shf_select_stage u_select_stage (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (read_issue),
+      .layout  (queue_layout),
+      .group   (read_group),
+      .select  (tile_select[t])
+    );
+
     shf_tile u_tile (
       .clk          (clk),
       .rst_n        (core_rst_n),
@@ -328,7 +327,7 @@ module dibbler_shf
       .scan_out     (tile_scan_out[t*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
       .stage_valid  (stage_valid),
       .stage_data   (tile_stage_data[t]),
-      .stage_select (stage_select),
+      .stage_select (tile_select[t]),
       .xbar_valid   (tile_valid[t]),
       .xbar_data    (tile_xbar_data[t])
     );

@@ -12,7 +12,6 @@ module shf_read_seq
   input  logic                            read_saturate,
   input  logic [7:0]                      read_tag,
   output logic [1:0]                      read_group,
-  input  logic [ELEMENTS*SELECT_BITS-1:0] select,
   input  logic                            test_mode,
   input  logic [1:0]                      test_read_enable,
   input  logic [MACRO_ADDRESS_BITS-1:0]   test_read_address,
@@ -22,7 +21,6 @@ module shf_read_seq
   output logic                            retire,
   output logic                            stage_set,
   output logic                            stage_valid,
-  output logic [ELEMENTS*SELECT_BITS-1:0] stage_select,
   output logic                            group_format,
   output logic                            group_saturate,
   output logic [7:0]                      group_tag,
@@ -49,7 +47,6 @@ module shf_read_seq
   logic                            valid3_q;
   logic                            valid4_q;
   logic                            valid5_q;
-  logic [ELEMENTS*SELECT_BITS-1:0] select3_q;
   logic                            format3_q;
   logic                            format4_q;
   logic                            format5_q;
@@ -127,7 +124,7 @@ module shf_read_seq
     end
   end
 
-  // Register selects and metadata at the read
+  // Register metadata at the read
   shf_clock_gate u_stage3_gate (
     .clk         (clk),
     .enable      (read_issue),
@@ -136,7 +133,6 @@ module shf_read_seq
   );
 
   always_ff @(posedge stage3_clk) begin
-    select3_q <= select;
     format3_q <= read_format;
     saturate3_q <= read_saturate;
     tag3_q <= read_tag;
@@ -173,7 +169,6 @@ module shf_read_seq
   end
 
   assign stage_valid = valid3_q;
-  assign stage_select = select3_q;
   assign group_format = format5_q;
   assign group_saturate = saturate5_q;
   assign group_tag = tag5_q;
