@@ -4,20 +4,24 @@ Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute u
 
 **Status: not signed off.** The RTL and its testbench exist and both levels have been placed; nothing has been routed yet.
 
-![placed top](runs/top_place.png)
+![placed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge](runs/top_place.png)
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | open | |
-| Throughput (`bench_cycles_per_fragment`) | at most 4.0 | open | |
-| Latency (`bench_latency_cycles`) | at most 11 | open | |
-| Tile cells (synthesized) | 46,000 (estimate 23,000) | 30,817 | runs/001 |
-| Top cells (synthesized) | 40,000 (estimate 20,000) | open | |
-| SLVT share of cells | at most 35% | open | |
-| Channels between tiles | at most 12 um | open | |
-| Static IR drop at 1.25 x peak | 3% (tile 0.5%, top 1.9%) | open | |
+Figures are from the runs in `runs/`, on the files of the commit named. Placed timing uses ideal clocks and estimated wires, so it is not a sign-off figure.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Core clock, tile, placed at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +206.4 ps setup slack | 19af781, runs/008 | open until routed |
+| Core clock, top, placed at SS | 1.0 GHz | +53.5 ps setup slack | 19af781, runs/009 | open until routed |
+| Hold at SS and FF, 8 ps | met | tile +8.7 ps (SS), +10.0 ps (FF) after its tree; top not repaired | 19af781, runs/006 | open |
+| Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | 7db947e, runs/011 | met on RTL |
+| Latency (`bench_latency_cycles`) | at most 11 | 7 | 7db947e, runs/011 | met on RTL |
+| Tile cells, synthesized | 46,000 (estimate 23,000) | 30,817 (25,864 without synthesis buffers) | 19af781, runs/001 | met |
+| Top cells, synthesized | 40,000 (estimate 20,000) | 29,501 with the 24 macros | 19af781, runs/007 | met |
+| SLVT share of cells | at most 35% | tile 0.1% after its tree | 19af781, runs/005 | top not counted |
+| Channels between tiles | at most 12 um | 4.0 um | 19af781, runs/007 | met |
+| Static IR drop at 1.25 x peak | 3% (tile 0.5%, top 1.9%) | not analyzed | | open |
 
 ## Layout of the repository
 
