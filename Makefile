@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test xcheck bench-tile bench-top early signoff clean
+.PHONY: all ci test-check-design model-test xcheck bench-tile bench-top early signoff clean
 
 all: ci
 
@@ -15,6 +15,10 @@ include flow/flow.mk
 model-test:
 	@echo "model-test: pytest on the reference model"
 	$(PYTHON) -m pytest -q model
+
+# The supply and macro check must fail on a damaged placement
+test-check-design: tile-place
+	sh tests/check_design_bad.sh
 
 # Four-state check of control outputs after reset
 xcheck:
@@ -30,7 +34,7 @@ bench-tile:
 # Constraints of every level before routing
 early: tile-early top-early
 
-ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check-floorplan early
+ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check-floorplan test-check-design early
 	@echo "ci: all steps passed"
 
 clean:

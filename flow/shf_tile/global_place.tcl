@@ -2,3 +2,6 @@
 
 source $::env(FLOW_SCRIPTS_DIR)/scan_chains.tcl
 scan_chains::stitch $::env(SCAN_CHAINS)
+
+# Check supplies and macros
+source $::env(FLOW_SCRIPTS_DIR)/check_design.tcl
