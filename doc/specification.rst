@@ -190,7 +190,7 @@ The tile's port budgets follow from the top floorplan. Staging data leaves the S
 Floorplan
 ---------
 
-The block is 480 x 300 um, 1.6:1 with the long side south. This is the first cut. It is derived again from the first synthesis, and the outline is locked at RTL freeze once the spare pipeline stages are decided.
+The block is 512 x 300 um, 1.7:1 with the long side south. The first cut was 480 x 300 um. The synthesized tile needs 54.4 x 99.9 um at 52% utilization, 6.4 um wider than planned, so the tile row from x = 44 um ends at 507.4 um and the die grew to 512 um. The outline is locked at RTL freeze once the spare pipeline stages are decided.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ In each SRAM block the pair columns 0 to 3 run from west to east, with bank p at
 
 Because macro 0 holds the low 16 bits, the west SRAMs feed only tiles 0 to 3 and the east SRAMs only tiles 4 to 7. Each SRAM block is therefore placed under its own four tiles, and the staging bus never passes between the two quads. The read-data pins follow the same split. From west to east the south edge holds bits 0 to 15 of port 0's lower slice, port 0's upper slice, port 1's lower slice and port 1's upper slice, then the control and command pins at the center, then bits 16 to 31 in the same order. The operand pins lie on the north edge over the east half, and the west edge carries clocks, resets, ring and scan.
 
-The tiles are about 48 x 100 um, from 52% utilization of the synthesized tile, because the crossbar is wire-bound. They stand in one row with channels of about 4 um (at most 12). The compute unit's droop and thermal monitor needs the square from (8, 175) to (38, 205) um kept free of cells, routing and straps on M1 to M7. It lies beside tile 0's west edge, and no pin on the west edge lies between y = 170 and 210 um. The tile row starts east of the keep-out and its strap detour, at about x = 44 um, so eight tiles with 4 um channels end at about 456 um. The 24 um left over is the room for a second crossbar stage, about 4 um more width a tile, if placement calls for one.
+The tiles are 54.4 x 99.9 um, from 52% utilization of the synthesized tile, because the crossbar is wire-bound. They stand in one row with channels of 4 um (at most 12). The compute unit's droop and thermal monitor needs the square from (8, 175) to (38, 205) um kept free of cells, routing and straps on M1 to M7. It lies beside tile 0's west edge, and no pin on the west edge lies between y = 170 and 210 um. The tile row starts east of the keep-out and its strap detour, at x = 44 um. A second crossbar stage, if placement calls for one, fits inside each tile at about 56% utilization, so the row need not grow for it.
 
 Power grid
 ----------
@@ -246,4 +246,27 @@ The limit is 3% static drop on each rail at 1.25 times peak power. Static drop i
 Size
 ----
 
-The plan is about 204,000 cells: about 23,000 in each tile and 20,000 in the top. The first synthesis counts the cells at both levels and records them here and in the run records. ``WINDOW`` stays at 64, the only value at which a fragment takes four cycles; a smaller window could not hold a whole group and would need a staging read across group boundaries that this design does not build.
+The plan is about 204,000 cells: about 23,000 in each tile and 20,000 in the top. ``WINDOW`` stays at 64, the only value at which a fragment takes four cycles; a smaller window could not hold a whole group and would need a staging read across group boundaries that this design does not build. The first synthesis with ``WINDOW`` at 64 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Without synthesis buffers
+   * - ``shf_tile``
+     - 23,000
+     - 30,817
+     - 25,864
+   * - ``dibbler_shf`` top (24 macros counted)
+     - 20,000
+     - 29,501
+     - 27,018
+   * - whole block
+     - 204,000
+     - 276,037
+     - 233,930
+
+The whole block is 15% above the plan without the buffers that synthesis adds for fanout, and 35% above with them. Each tile is within its limit of 46,000 cells and the top within its 40,000. In the tile, each of the 256 output bits is a 64:1 multiplexer of about 90 gates, and every staging bit fans out to 64 of them. In the top, the converter (about 11,400 cells) and the BIST's 2,048-bit compare (about 4,200) were not in the estimate.
