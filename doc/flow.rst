@@ -91,7 +91,7 @@ Pins and power
 
 Pins are on M5 and are placed by ``flow/shf_tile/floorplan.tcl``. The south edge holds, for each output index in order, its six select bits and the four bits of the staging element of the same index, so each output's selects lie under its own column. Clock, reset, ``stage_valid`` and the scan controls are at the center of the south edge. Scan chain 0 enters at the west end and leaves at the center, chain 1 enters at the center and leaves at the east end. The 257 crossbar outputs are on the north edge in output order.
 
-The grid has M1 and M2 rails on every row, M5 straps at the stock 5.4 um pitch to feed the thin M2 rails, and M6 straps at 10.8 um, which are the tile's supply pins and leave the crossbar more horizontal tracks. Signals route on M2 to M6.
+The grid has M1 and M2 rails on every row, M5 straps at 3.6 um and M6 straps at 5.4 um, which are the tile's supply pins. The pitches are derived under Power grid below. Signals route on M2 to M6.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -195,11 +195,6 @@ Floorplan
 
 The top's flops are swapped to SDFH after the floorplan, as in the tile. Its chains, which join the tiles' chains through lockup latches, are not stitched yet.
 
-Power grid
-~~~~~~~~~~
-
-The top has M1 and M2 rails, M5 and M6 straps at 5.4 um over the top logic, and M7 straps at 10.8 um that cross the tiles and land on their M6 pins. The SRAMs' M4 supply stripes are joined to the M5 straps over them. M8 and M9 carry only power. They allow straps of at most 2 um, so each net takes 1.6 um of every 5.2 um, 31% of each layer. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um to meet the deck's via spacing. The routing obstructions of the keep-out stop every strap on M1 to M7 there, and M8 and M9 cross it.
-
 Placement
 ~~~~~~~~~
 
@@ -223,6 +218,211 @@ Routability-driven global placement did not converge on the top: it inflated cel
      - 6.0%
 
 The worst path runs from a select register in ``shf_read_seq`` to tile 7's ``stage_select`` pins, which it reaches 868 ps into the cycle through seven buffer stages. Synthesis merges the select registers of equal value and keeps two of the 384, each of which drives 768 tile pins. The path meets only because the tile has 410 ps to spare behind its 450 ps budget.
+
+Power grid
+----------
+
+Both levels have M1 and M2 rails on every row and straps on M5 and M6. The tile's M6 straps are its supply pins. The top adds M7 straps, which cross the tiles and land on those pins, and M8 and M9 straps, which carry only power and take the bumps. The static drop is shared between the levels as 0.5% in the tile, fed at its M6 pins, and 1.9% in the top, from the bumps to its cells and to the tile and SRAM pins. Both are judged at the peak workload's power at the typical corner (0.7 V), where they are 3.5 mV and 13.3 mV.
+
+Tile grid
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 14 32
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 3.6
+     - 0.3
+     - feed the rails through V2 to V4
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 3.3
+     - supply pins, where the top's M7 lands
+
+The widths stay at the platform's stock values, for which its wide power vias are drawn, and only the pitches are chosen. At full activity the tile draws 24.3 mW, 6.6 uA/um2 over its core. An M5 strap of 0.12 um has 3.9 ohm/um, and between two M6 feeds of its net it carries the current of a column one M5 pitch wide. Its peak drop is J x (M5 pitch) x r x (M6 pitch)^2 / 8, so with M5 at 5.4 um and M6 at 10.8 um it loses 2.0 mV, more than half the budget before the vias and rails. With M5 at 3.6 um and M6 at 5.4 um it loses 0.3 mV.
+
+A strap pair blocks 10 M5 tracks or 13 M6 tracks, counting the 0.072 um spacing that wide metal needs. The table gives the worst drop of each rail measured on the placed tile (clock tree database) for the pitches tried, with their cost in the crossbar's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - M5 pitch (um)
+     - M6 pitch, offset (um)
+     - VDD drop
+     - VSS drop
+     - M5 tracks
+     - M6 tracks
+   * - 5.4
+     - 10.8, 2.7
+     - 1.26%
+     - 1.33%
+     - 8.9%
+     - 7.9%
+   * - 5.4
+     - 5.4, 1.35
+     - 0.64%
+     - 0.55%
+     - 8.9%
+     - 15.7%
+   * - 2.7
+     - 10.8, 2.7
+     - 0.61%
+     - 0.64%
+     - 17.8%
+     - 7.9%
+   * - 3.6
+     - 5.4, 1.35
+     - 0.40%
+     - 0.31%
+     - 13.3%
+     - 15.7%
+   * - 3.6
+     - 5.4, 3.3
+     - 0.36%
+     - 0.33%
+     - 13.3%
+     - 15.7%
+   * - 2.7
+     - 5.4, 1.35
+     - 0.30%
+     - 0.22%
+     - 17.8%
+     - 15.7%
+
+The grid uses M5 at 3.6 um and M6 at 5.4 um, the cheapest pair that leaves a quarter of the budget as margin. The worst cells are the output buffers and inverters along the north edge and the input flops and clock buffers along the south edge. The M6 offset of 3.3 um centers the pairs, so both edges lie within 3.7 um of a pair of each net.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 14 32
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+     - top logic, and the SRAMs through their M4 stripes
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - top logic
+   * - M7
+     - 0.544
+     - 0.128
+     - 10.8
+     - 8.0
+     - lands on the tiles' M6 pins
+   * - M8
+     - 2.0
+     - 1.0
+     - 6.0
+     - 1.0
+     - power only, horizontal
+   * - M9
+     - 2.0
+     - 1.0
+     - 6.0
+     - 1.0
+     - power only, vertical, takes the bumps
+
+M8 and M9 allow straps of at most 2 um, and metal of 1 um and wider needs 1 um of spacing along a long run. Straps of 2 um at a 6 um pitch therefore give each net a third of each layer, which is the most that wide straps can reach. This holds over the SRAM blocks as everywhere else. Under each bump's 16 um pad lie three straps of its net. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um to meet the deck's via spacing.
+
+M7 uses its widest strap (0.544 um). The offset of 8.0 um puts a pair at x = 40.4 um, in the 6 um channel between the keep-out and tile 0. The three pairs that cross the keep-out are cut there by its routing obstructions, so the channel pair carries the supply past the keep-out, with M8 and M9 above it. A pair blocks 22 M7 tracks, 13% of the layer at 10.8 um.
+
+The table gives the top's worst drop from the bumps for the variants tried, on the placed top with a tile power of 24.3 mW and 6 mW for each SRAM. The first rows use the tile abstract with M6 pins at 10.8 um, the last two the abstract of the new tile grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 28
+
+   * - M8 and M9 straps
+     - M7 pitch
+     - VDD drop
+     - VSS drop
+     - Worst place
+   * - 1.6 um at 5.2 um
+     - 10.8 um
+     - 1.30%
+     - 1.48%
+     - tile 7
+   * - 1.8 um at 5.6 um
+     - 10.8 um
+     - 1.31%
+     - 1.37%
+     - tile 7
+   * - 2.0 um at 6.0 um
+     - 10.8 um
+     - 1.29%
+     - 1.33%
+     - tile 7
+   * - 2.0 um at 6.0 um
+     - 5.4 um
+     - 0.97%
+     -
+     - tile 5
+   * - 2.0 um at 6.0 um, new tile pins
+     - 10.8 um
+     - 0.89%
+     - 0.86%
+     - tile 7
+   * - 2.0 um at 6.0 um, new tile pins
+     - 5.4 um
+     - 0.71%
+     - 0.62%
+     - top logic
+
+The tiles, not the SRAM blocks, hold the worst drop, because at full activity a tile draws 4.5 W/mm2 against 3.9 W/mm2 in an SRAM. The worst place is the east end of tile 7 (x = 480 um, y = 198 um), east of the last bump column. Halving the M7 pitch gains 0.2% but takes a quarter of M7, which the write data over the SRAMs needs, so M7 stays at 10.8 um.
+
+Bump map
+~~~~~~~~
+
+``scripts/bump_map.py`` reads a floorplanned or routed top database and finds, for each of the 60 bumps, the M9 straps of its net inside the 16 um square centered on it. It fails if any bump lands on no strap.
+
+.. code-block:: text
+
+   openroad -python -exit scripts/bump_map.py -- 3_place.odb \
+     --csv build/views/bump_map.csv --toml bump_sources.toml --vsrc bumps
+
+``bump_map.csv`` holds one row for each landing (bump, column, row, center, net, the strap's x extent and the landed y extent). The TOML fragment holds sign-off's feed points, one every 2 um along each landed strap, which go under ``[power]`` in ``signoff/dibbler_shf.toml``. With ``--vsrc`` the script also writes one file for each net with a 16 um square at each of its bumps, for ``analyze_power_grid -vsrc``.
+
+Drop analysis
+~~~~~~~~~~~~~
+
+The drop is measured with ``analyze_power_grid`` on a copy of a placed database, with the grid rebuilt by the level's ``pdn.tcl``. The platform gives M8 and M9 no resistance, so set ``set_layer_rc -layer M8 -resistance 8.4e-3`` and ``-layer M9 -resistance 8.9e-3`` first. Read the typical libraries, set the data and select inputs to an activity of 0.5, and add each SRAM's and each tile's power with ``set_pdnsim_inst_power``, which adds to what their Liberty gives. The top is fed from the bump files, the tile from its M6 pins. Sign-off's own ``ir`` check runs later on the routed layout with the workload's activity.
 
 Constraints
 -----------

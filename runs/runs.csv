@@ -10,3 +10,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 009-top-place,uncommitted,dibbler_shf,detailed placement,0.000,0.000,-0.021,0,,4481.7,37191
 010-top-early,uncommitted,dibbler_shf,early sign-off,,,,,,,
 011-bench-mutants,7db947e,dibbler_shf,RTL bench and mutants,,,,,,,
+040-power-grid,uncommitted,both,power grid on placed copies,,,,,,,

@@ -83,3 +83,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# peak load, fed at the M6 supply pins
+[power]
+workload = "test=workload"

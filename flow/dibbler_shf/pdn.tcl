@@ -14,13 +14,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps, which land on the tiles' M6 pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# The offset puts one pair at x = 40.4 um, in the channel between the
+# keep-out and tile 0. That pair carries the supply past the keep-out, where
+# the routing obstructions cut the three pairs that cross it.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 8.0
 
 # M8 and M9 carry power only
-# The layers allow straps of at most 2 um, so each net takes 1.6 of every
-# 5.2 um, 31% of the layer.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+# Straps of 2 um, the widest the layers allow, need 1 um of spacing, so each
+# net takes a third of each layer, over the SRAM blocks as everywhere else.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias between layers
 # The cut pitches keep pdngen's via arrays within the deck's V6 and V8 spacing.
