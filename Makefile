@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 all: ci
 
 include flow/flow.mk
+include flow/checks.mk
 
 # Reference model tests, which also hold the generated ROM and vectors to their generators
 model-test:
