@@ -108,9 +108,18 @@ module shf_cmd_queue
 
   assign empty = tail_q == retire_q;
 
+  // Check only once a reset has acted, since the state before it is arbitrary
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that no entry is overwritten before it retires
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(push && tail_q - retire_q == 4'(ENTRIES)));
     end
   end

@@ -101,14 +101,23 @@ module shf_operand_out
 
   assign busy = even_held | in_valid | opd_valid;
 
+  // Check only once a reset has acted, since the state before it is arbitrary
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check FP8 pairing order
   pairing_order : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     !(in_valid && in_format) || in_group[0] == even_held
   );
 
   unpaired_even : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     !(in_valid && !in_format) || !even_held
   );
 

@@ -26,9 +26,18 @@ module shf_sram
     .rd_out  (read_data)
   );
 
+  // Check only once a reset has acted, since the state before it is arbitrary
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check one access per cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(write_enable && read_enable));
     end
   end
