@@ -87,3 +87,9 @@ model = ["macros/fakeram7_64x256.sv"]
 # peak load, fed at the M6 supply pins
 [power]
 workload = "test=workload"
+
+# the tile's registers reset synchronously from the top's synchronizer, so scan mode has nothing to bypass here
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "kept in the tile's scan interface for the top's chains; the tile has no reset synchronizer for it to bypass"
