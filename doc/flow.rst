@@ -26,8 +26,18 @@ The targets are in ``flow/flow.mk``. Each stage keeps a hash of its inputs (sour
      - the tile's LEF and a Liberty view for each of the slow, fast and typical corners, each written in its own session and copied to ``build/views``
    * - ``make tile-early``
      - ``signoff run --early`` on the placed tile
+   * - ``make tile-route``
+     - global and detailed routing on M2 to M6, and fill cells
+   * - ``make tile-final``
+     - the final database, its SPEF and the GDS, then the tile's LEF, its three Liberty views (each from ``6_final`` in its own session), its netlist and its GDS in ``build/views``
+   * - ``make signoff-tile``
+     - the tile's full sign-off into ``build/signoff/shf_tile``
    * - ``make top-synth``, ``make top-floorplan``, ``make top-place``
-     - the same stages for the top level, with the tile's views
+     - the same stages for the top level, with the tile's views, and the top's chains stitched after global placement
+   * - ``make top-cts``, ``make top-route``, ``make top-final``
+     - the top's clock tree against the routed tile's views, its routing on M2 to M7, and its final database and GDS
+   * - ``make signoff-top``
+     - the top's full sign-off into ``build/signoff/dibbler_shf``, after the tile's
    * - ``make check-floorplan``, ``make check-floorplan-top``
      - ``scripts/check_floorplan.py`` on the placed tile or top
    * - ``make test-check-floorplan``
@@ -187,13 +197,40 @@ Floorplan
 
 ``flow/dibbler_shf/floorplan.py`` computes the plan from the outline and the two macros' LEF sizes, and the floorplan hooks apply it to the macros that they find by master name (``shf_tile``, ``fakeram7_64x256``).
 
-- The tiles stand in one row from y = 150 um in the order of their index, with 4 um channels.
+- The tiles stand in one row from y = 150 um in the order of their index, with channels of about 4 um. Each tile's x is a multiple of 0.432 um, so that the tile lies on the site grid and its M5 pins on the top's M5 tracks (0.048 um). Off those tracks the router finds no access point to the tiles' pins.
 - Each SRAM block is centered under its own four tiles, the west block holding macro 0 of every bank and the east block macro 1. Pair columns 0 to 3 run west to east, bank p at y = 20 um and bank p + 4 above it. Columns 0 and 2 are flipped MY, so that each pair of columns faces a 35 um pin channel.
 - The keep-out (8, 175) to (38, 205) um holds a placement blockage and routing obstructions on M1 to M7.
 - Pins are spread on M5 along the south edge in the planned order, the operand pins over the east half of the north edge, and the clocks, resets, ring and scan pins on M4 along the west edge between y = 20 and 165 um.
 - The rows that cross the keep-out are cut in two, because tap insertion does not honor the placement blockage.
 
-The top's flops are swapped to SDFH after the floorplan, as in the tile. Its chains, which join the tiles' chains through lockup latches, are not stitched yet.
+The top's flops are swapped to SDFH after the floorplan, as in the tile.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's 18 chains are stitched by location after global placement (``flow/dibbler_shf/global_place.tcl``). Each flop is assigned to the clock port behind its clock pin. Chain 17 holds the ``ring_clk`` flops. The core flops are sorted by x: the westernmost share, beside the scan ports, goes to chain 16, and the rest is split in order among chains 0 to 15, so that chain 2t + k lies near tile t and enters that tile's chain k. A ``DLLx1`` lockup latch, clocked by the last top flop's clock, stands between the top's part of a chain and the tile's part, and the tile's ``scan_out`` reaches the port through the gate in the RTL. Each chain is ordered by nearest neighbour from its port, and every synchronizer's second stage follows its first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flops
+     - Length
+   * - 0 to 15
+     - about 253 top flops, a lockup latch and 449 tile flops
+     - 701 to 702
+   * - 16
+     - core flops only
+     - 706
+   * - 17
+     - ``ring_clk`` flops only
+     - 141
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' clock pins off their net, because the tree builder would put them on the tiles' macro tree. The tiles and the clock gates are balanced on that tree to the insertion delay of the tiles' views. After the tree, ``flow/dibbler_shf/post_cts.tcl`` gives each SRAM a BUFx12 beside its clock pin, fed from the register tree's leaf whose flops lie nearest. Every SRAM input needs about 50 ps of hold at both corners, so the repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree.
 
 Placement
 ~~~~~~~~~

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_CORES := 4
+FLOW_SIGNOFF_JOBS := 8
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after floorplan.
@@ -35,12 +36,14 @@ TILE_SDC := constraints/shf_tile.sdc
 TILE_CONFIG := flow/shf_tile/config.mk
 TILE_FLOORPLAN := flow/shf_tile/floorplan.tcl flow/shf_tile/pdn.tcl flow/scripts/pins.tcl \
 	flow/scripts/scan_chains.tcl flow/scripts/lvt_swap.tcl flow/scripts/wire_rc.tcl
-TILE_PLACE := flow/shf_tile/global_place.tcl
+TILE_PLACE := flow/shf_tile/global_place.tcl flow/scripts/check_design.tcl
 TILE_CTS := flow/scripts/post_cts.tcl
 TILE_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-early
+.PHONY: tile-route tile-final tile-final-views signoff-tile
 .PHONY: top-synth top-early top-floorplan top-place check-floorplan check-floorplan-top test-check-floorplan
+.PHONY: top-cts top-route top-final signoff-top
 
 tile-synth:
 	$(call stage,tile-synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),\
@@ -71,6 +74,29 @@ tile-abstract: tile-cts
 	  cp $(TILE_RESULTS)/shf_tile.lef $(TILE_RESULTS)/shf_tile_slow.lib \
 	    $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib $(TILE_VIEWS)/)
 
+# Tile routing, final database and GDS
+tile-route: tile-cts
+	$(call stage,tile-route,$(FLOW_STAMPS)/tile-cts,\
+	  $(call orfs,shf_tile,tile,clean_route) && $(call orfs,shf_tile,tile,route))
+
+# The final views replace the early ones in build/views.
+tile-final: tile-route
+	$(call stage,tile-final,$(FLOW_STAMPS)/tile-route flow/scripts/tile_views.tcl,\
+	  $(call orfs,shf_tile,tile,clean_finish) && $(call orfs,shf_tile,tile,finish) && \
+	  $(MAKE) tile-final-views)
+
+tile-final-views: TILE_VIEW_STAGE = 6_final
+tile-final-views:
+	$(call tile_view,slow) && $(call tile_view,fast) && $(call tile_view,typical)
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/shf_tile.lef $(TILE_RESULTS)/shf_tile_slow.lib \
+	  $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib \
+	  $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/shf_tile.gds
+
+signoff-tile: tile-final
+	signoff run signoff/shf_tile.toml --out build/signoff/shf_tile -j $(FLOW_SIGNOFF_JOBS)
+
 # Constraints and taps of the placed tile
 tile-early: tile-place
 	signoff run signoff/shf_tile.toml --early $(TILE_RESULTS)/3_place.odb \
@@ -82,6 +108,9 @@ TOP_CONFIG := flow/dibbler_shf/config.mk
 TOP_FLOORPLAN := flow/dibbler_shf/floorplan.tcl flow/dibbler_shf/floorplan.py \
 	flow/dibbler_shf/macro_place.tcl flow/dibbler_shf/pdn.tcl flow/scripts/pins.tcl \
 	flow/scripts/scan_chains.tcl flow/scripts/lvt_swap.tcl
+TOP_PLACE := flow/dibbler_shf/global_place.tcl flow/scripts/check_design.tcl flow/scripts/scan_chains.tcl
+TOP_CTS := flow/dibbler_shf/pre_cts.tcl flow/dibbler_shf/post_cts.tcl flow/scripts/post_cts.tcl
+TOP_FINAL := flow/dibbler_shf/final.tcl
 TOP_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/base
 
 top-synth: tile-abstract
@@ -93,8 +122,24 @@ top-floorplan: top-synth
 	  $(call orfs,dibbler_shf,top,clean_floorplan) && $(call orfs,dibbler_shf,top,floorplan))
 
 top-place: top-floorplan
-	$(call stage,top-place,$(FLOW_STAMPS)/top-floorplan,\
+	$(call stage,top-place,$(FLOW_STAMPS)/top-floorplan $(TOP_PLACE),\
 	  $(call orfs,dibbler_shf,top,clean_place) && $(call orfs,dibbler_shf,top,place))
+
+# The top's tree is balanced to the routed tile's views.
+top-cts: top-place tile-final
+	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(FLOW_STAMPS)/tile-final $(TOP_CTS),\
+	  $(call orfs,dibbler_shf,top,clean_cts) && $(call orfs,dibbler_shf,top,cts))
+
+top-route: top-cts
+	$(call stage,top-route,$(FLOW_STAMPS)/top-cts,\
+	  $(call orfs,dibbler_shf,top,clean_route) && $(call orfs,dibbler_shf,top,route))
+
+top-final: top-route
+	$(call stage,top-final,$(FLOW_STAMPS)/top-route $(TOP_FINAL),\
+	  $(call orfs,dibbler_shf,top,clean_finish) && $(call orfs,dibbler_shf,top,finish))
+
+signoff-top: top-final signoff-tile
+	signoff run signoff/dibbler_shf.toml --out build/signoff/dibbler_shf -j $(FLOW_SIGNOFF_JOBS)
 
 # Constraints of the synthesized top, whose placement CI leaves out
 top-early: top-synth

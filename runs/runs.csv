@@ -11,3 +11,6 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010-top-early,uncommitted,dibbler_shf,early sign-off,,,,,,,
 011-bench-mutants,7db947e,dibbler_shf,RTL bench and mutants,,,,,,,
 040-power-grid,uncommitted,both,power grid on placed copies,,,,,,,
+012-tile-route,uncommitted,shf_tile,GDS and sign-off,0.000,0.000,-0.036,0,0,3030.9,29154
+013-top-scan-tree,uncommitted,dibbler_shf,clock tree and repair,-0.142,-0.728,-0.016,,,,
+014-top-route,uncommitted,dibbler_shf,global route (detailed route stopped),,,,0,,,

@@ -57,11 +57,25 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Scan chains by location, after global placement
+# Each tile chain holds half of the tile's 898 scan flops.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export TILE_SCAN_LENGTH = 449
+
 # Parasitic estimates, with clock wires on M5
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/wire_rc.tcl
 
 # Clock tree and repair after it
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Routing
+# Signals route on M2 to M7 (set under placement). The first pass routes the
+# top as it was repaired after the tree, without a second repair at global route.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

@@ -16,6 +16,10 @@ WEST_PIN_GAP = (170.0, 210.0)
 STRAP_DETOUR = 6.0
 TILE_CHANNEL = 4.0
 TILES = 8
+# A tile's pins lie on its own M5 tracks, so it must stand on the top's M5
+# track pitch (0.048 um) as well as on the site grid: off it, the router found
+# no access point to the tiles' clk pins (DRT-0073).
+TILE_GRID = 0.432
 
 # SRAM blocks
 PIN_CHANNEL = 35.0
@@ -43,7 +47,11 @@ def snap(value):
 
 def tile_row(tile_width):
     start = KEEP_OUT[2] + STRAP_DETOUR
-    return [snap(start + index * (tile_width + TILE_CHANNEL)) for index in range(TILES)]
+    return [snap_tile(start + index * (tile_width + TILE_CHANNEL)) for index in range(TILES)]
+
+
+def snap_tile(value):
+    return round(round(value / TILE_GRID) * TILE_GRID, 3)
 
 
 def sram_block(left, right, sram_width, sram_height):

@@ -166,4 +166,272 @@ namespace eval scan_chains {
       puts "scan_chains: chain $chain holds [llength [lindex $chains $chain]] flops"
     }
   }
+  # Clock port behind a clock pin's net, through buffers, inverters and clock gates
+  proc clock_root {net} {
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          break
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
+  }
+
+  # Flop whose D a flop's output reaches, directly or through one buffer or inverter
+  proc next_stage {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $flop && [string match SDFH* [[$inst getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+      }
+    }
+    return ""
+  }
+
+  # Greedy nearest-neighbour order from a start point, on {x y flop} entries
+  proc nearest_order {entries x y} {
+    set order {}
+    while {[llength $entries]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach entry $entries {
+        lassign $entry fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $entries $best] x y flop
+      lappend order $flop
+      set entries [lreplace $entries $best $best]
+    }
+    return $order
+  }
+
+  # Location of a net's driver, or of a port on it
+  proc net_origin {net} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      return [list [$box xMin] [$box yMin]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getLocation]
+      }
+    }
+    return {0 0}
+  }
+
+  # Drive an output port from a chain's last net, keeping its output buffer
+  proc drive_output {port_name net} {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set port_net [$bterm getNet]
+    if {$port_net ne "NULL"} {
+      foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set input [$inst findITerm A]
+          set old [$input getNet]
+          $input disconnect
+          $input connect $net
+          remove_tie $old
+          return
+        }
+      }
+    }
+    reconnect_port $port_name $net
+  }
+
+  # Remove a tie cell whose net is left without load
+  proc remove_tie {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+
+  # Stitch the top's flops by location into its chains
+  # Chains 0 to 15 run from their scan_in port through top flops and a lockup
+  # latch into one tile chain, whose scan_out already reaches the port. Chain 16
+  # holds core flops only and chain 17 the ring flops. Each synchronizer's second
+  # stage follows its first, so that no chain ends on a first stage and the first
+  # stage feeds nothing but the second.
+  proc stitch_top {tile_chain_length {tile_chains 2}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Sort the flops by clock and find the synchronizers' second stages
+    set domains {}
+    set follower {}
+    set followers {}
+    foreach flop [scan_flops] {
+      set root [clock_root [[$flop findITerm CLK] getNet]]
+      dict lappend domains $root $flop
+      if {[string match *stage1_q* [$flop getName]]} {
+        set next [next_stage $flop]
+        if {$next eq ""} {
+          error "scan_chains: no second stage after [$flop getName]"
+        }
+        dict set follower $flop $next
+        lappend followers $next
+      }
+    }
+    foreach root [dict keys $domains] {
+      puts "scan_chains: [llength [dict get $domains $root]] flops on clock '$root'"
+    }
+    if {[lsort [dict keys $domains]] ne {clk ring_clk}} {
+      error "scan_chains: flops on clocks [dict keys $domains], expected clk and ring_clk"
+    }
+
+    # Tiles by index
+    set tiles {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "shf_tile"} {
+        regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
+        dict set tiles $index $inst
+      }
+    }
+    set tile_count [dict size $tiles]
+    set tile_chain_count [expr {$tile_count * $tile_chains}]
+
+    # Split the core flops by x: the west share to the core chain beside the
+    # ports, the rest in order to the tile chains
+    set core {}
+    foreach flop [dict get $domains clk] {
+      if {$flop ni $followers} {
+        lappend core [list [lindex [$flop getLocation] 0] $flop]
+      }
+    }
+    set core [lmap entry [lsort -integer -index 0 $core] {lindex $entry 1}]
+    set total [expr {[llength $core] + $tile_chain_count * $tile_chain_length}]
+    set core_share [expr {($total + $tile_chain_count) / ($tile_chain_count + 1)}]
+    set groups [list]
+    set rest [lrange $core $core_share end]
+    for {set chain 0} {$chain < $tile_chain_count} {incr chain} {
+      set first [expr {$chain * [llength $rest] / $tile_chain_count}]
+      set last [expr {($chain + 1) * [llength $rest] / $tile_chain_count - 1}]
+      lappend groups [lrange $rest $first $last]
+    }
+    lappend groups [lrange $core 0 [expr {$core_share - 1}]]
+    lappend groups [lmap flop [dict get $domains ring_clk] {expr {$flop in $followers ? [continue] : $flop}}]
+
+    # Order each chain from its scan_in, then put second stages behind first ones
+    set chain 0
+    set chains {}
+    foreach members $groups {
+      set port [$block findBTerm "scan_in\[$chain\]"]
+      if {$port eq "NULL"} {
+        error "scan_chains: no port scan_in\[$chain\]"
+      }
+      set source [$port getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $source
+      }
+
+      # Start behind the port's input buffer, where there is one
+      foreach iterm [$source getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set source [[$inst findITerm Y] getNet]
+          break
+        }
+      }
+      lassign [net_origin $source] x y
+      set entries [lmap flop $members {list {*}[$flop getLocation] $flop}]
+      set ordered {}
+      foreach flop [nearest_order $entries $x $y] {
+        lappend ordered $flop
+        while {[dict exists $follower $flop]} {
+          set flop [dict get $follower $flop]
+          lappend ordered $flop
+        }
+      }
+      lappend chains [list $source $ordered]
+      incr chain
+    }
+
+    # Connect each flop's SI to the net before it
+    set lockups 0
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+      lassign [lindex $chains $chain] source flops
+      foreach flop $flops {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $source
+        set source [output_net $flop]
+      }
+
+      # Tile chains: a lockup latch on the last top flop's clock, then the tile
+      if {$chain < $tile_chain_count} {
+        set tile [dict get $tiles [expr {$chain / $tile_chains}]]
+        set tile_pin [$tile findITerm "scan_in\[[expr {$chain % $tile_chains}]\]"]
+        set last [lindex $flops end]
+        set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
+        [$latch findITerm D] connect $source
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+        [$latch findITerm Q] connect $latch_net
+        $tile_pin disconnect
+        $tile_pin connect $latch_net
+        $latch setLocation {*}[$last getLocation]
+        $latch setPlacementStatus PLACED
+        incr lockups
+        puts "scan_chains: chain $chain holds [llength $flops] top flops and [$tile getName]"
+      } else {
+        drive_output "scan_out\[$chain\]" $source
+        puts "scan_chains: chain $chain holds [llength $flops] top flops"
+      }
+    }
+    puts "scan_chains: $lockups lockup latches"
+  }
 }
