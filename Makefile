@@ -38,5 +38,9 @@ early: tile-early top-early
 ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check-floorplan test-check-design early
 	@echo "ci: all steps passed"
 
+# Every level from the sources to GDS, then sign-off and the own checks
+signoff: signoff-tile signoff-top checks
+	@echo "signoff: both levels run"
+
 clean:
 	rm -rf build/*

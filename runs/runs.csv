@@ -1,16 +1,16 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-001-tile-synth,uncommitted,shf_tile,synthesis,,,,,,3119.2,30817
-002-tile-place,uncommitted,shf_tile,detailed placement,0.000,0.000,-0.010,,,2975.9,28692
-003-tile-early,uncommitted,shf_tile,early sign-off,,,,,,,
-004-tile-cts,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.008,,,3131.1,30580
-005-tile-lvt,uncommitted,shf_tile,detailed placement,0.000,0.000,-0.009,,,2979.7,28698
-006-tile-input-hold,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.007,,,3025.4,29088
-007-top-floorplan,uncommitted,dibbler_shf,floorplan and power grid,,,,,,,29501
-008-scan-enable,uncommitted,shf_tile,clock tree and repair,0.000,0.000,0.009,,,3027.2,29110
-009-top-place,uncommitted,dibbler_shf,detailed placement,0.000,0.000,-0.021,0,,4481.7,37191
-010-top-early,uncommitted,dibbler_shf,early sign-off,,,,,,,
+001-tile-synth,before 19af781,shf_tile,synthesis,,,,,,3119.2,30817
+002-tile-place,before 19af781,shf_tile,detailed placement,0.000,0.000,-0.010,,,2975.9,28692
+003-tile-early,before 19af781,shf_tile,early sign-off,,,,,,,
+004-tile-cts,before 19af781,shf_tile,clock tree and repair,0.000,0.000,0.008,,,3131.1,30580
+005-tile-lvt,before 19af781,shf_tile,detailed placement,0.000,0.000,-0.009,,,2979.7,28698
+006-tile-input-hold,before 19af781,shf_tile,clock tree and repair,0.000,0.000,0.007,,,3025.4,29088
+007-top-floorplan,before 19af781,dibbler_shf,floorplan and power grid,,,,,,,29501
+008-scan-enable,19af781,shf_tile,clock tree and repair,0.000,0.000,0.009,,,3027.2,29110
+009-top-place,19af781,dibbler_shf,detailed placement,0.000,0.000,-0.021,0,,4481.7,37191
+010-top-early,19af781,dibbler_shf,early sign-off,,,,,,,
 011-bench-mutants,7db947e,dibbler_shf,RTL bench and mutants,,,,,,,
-040-power-grid,uncommitted,both,power grid on placed copies,,,,,,,
-012-tile-route,uncommitted,shf_tile,GDS and sign-off,0.000,0.000,-0.036,0,0,3030.9,29154
-013-top-scan-tree,uncommitted,dibbler_shf,clock tree and repair,-0.142,-0.728,-0.016,,,,
-014-top-route,uncommitted,dibbler_shf,global route (detailed route stopped),,,,0,,,
+012-tile-route,19af781 tile grid,shf_tile,GDS and sign-off,0.000,0.000,-0.036,0,0,3030.9,29154
+013-top-scan-tree,698ea84,dibbler_shf,clock tree and repair,-0.142,-0.728,-0.016,,,,
+014-top-route,698ea84,dibbler_shf,global route (detailed route stopped),,,,0,,,
+040-power-grid,d4d9f49,both,power grid on placed copies,,,,,,,
