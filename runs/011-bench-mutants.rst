@@ -5,7 +5,7 @@ The twelve runs of the testbench were run by sign-off on the RTL:
 
 .. code-block:: text
 
-   signoff run signoff/dibbler_shf.toml --only lock,design,bench --out build/signoff/lead-top -j 8
+   signoff run signoff/dibbler_shf.toml --only lock,design,bench --out build/signoff/top-bench -j 8
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 12 s
    PASS  bench        16 of 16 items passed, 30 s
