@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: not signed off.** The tile is routed to GDS and its sign-off run fails on four checks (shift-mode hold, slew, a port buffer and the record). The top has its scan chains, clock tree and global route, but detailed routing stops beside two SRAMs, so none of its layout checks has run. The open items are listed in `signoff/pending`. The RTL is not frozen yet.
+**Status: not signed off.** The tile is routed to GDS, and its sign-off run is open on shift-mode hold, slew and two scan-out port buffers. The top has its scan chains, clock tree and global route, but detailed routing stops beside two SRAMs, so none of its layout checks has run. The open items are listed in `signoff/pending`. The RTL is not frozen yet.
 
 ![placed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge](runs/top_place.png)
 
