@@ -13,4 +13,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012-tile-route,19af781 tile grid,shf_tile,GDS and sign-off,0.000,0.000,-0.036,0,0,3030.9,29154
 013-top-scan-tree,698ea84,dibbler_shf,clock tree and repair,-0.142,-0.728,-0.016,,,,
 014-top-route,698ea84,dibbler_shf,global route (detailed route stopped),,,,0,,,
+015-tile-grid,698ea84,shf_tile,GDS and sign-off,0.000,0.000,-0.054,0,0,3038.0,
 040-power-grid,d4d9f49,both,power grid on placed copies,,,,,,,

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: not signed off.** The tile is routed to GDS, and its sign-off run is open on shift-mode hold, slew and two scan-out port buffers. The top has its scan chains, clock tree and global route, but detailed routing stops beside two SRAMs, so none of its layout checks has run. The open items are listed in `signoff/pending`. The RTL is not frozen yet.
+**Status: not signed off.** The tile is routed to GDS, and its sign-off run fails on shift-mode hold, slew, port skew at one register and two scan-out port buffers. The top has its scan chains, clock tree and global route, but detailed routing stops beside two SRAMs, so none of its layout checks has run. The open items are listed in `signoff/pending`. The RTL is not frozen yet.
 
 ![placed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge](runs/top_place.png)
 
@@ -12,19 +12,20 @@ Figures are from the runs in `runs/`, on the files of the commit named. Placed a
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, tile, routed, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +107.0 ps setup slack (sign-off) | 19af781 tile, runs/012 | met |
-| Hold, tile, routed, 8 ps | not negative | func +5.0 ps (FF); shift -36.1 ps (SS), 478 endpoints | 19af781 tile, runs/012 | open |
+| Core clock, tile, routed, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +146.5 ps setup slack (sign-off) | 698ea84, runs/015 | met |
+| Hold, tile, routed, 8 ps | not negative | func +5.1 ps (SS), +7.6 ps (FF); shift -54.2 ps (SS), 435 endpoints | 698ea84, runs/015 | open |
+| Tile slew and port skew | 0.32 ns, 50 ps | 301 pins over (worst 0.40 ns); port skew 51.9 ps | 698ea84, runs/015 | open |
 | Core clock, top, after its tree | 1.0 GHz | -141.8 ps at clock-gate enables | 698ea84, runs/013 | open |
 | Hold, top, after its tree | not negative | -16.2 ps | 698ea84, runs/013 | open |
 | Top routing | routed, no markers | global route 0 overflow; detailed route stops (DRT-0255) | 698ea84, runs/014 | open |
-| Tile DRC and LVS | clean | 0 markers, LVS passes | 19af781 tile, runs/012 | met |
+| Tile DRC and LVS | clean | 0 markers, LVS passes | 698ea84, runs/015 | met |
 | Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | 7db947e, runs/011 | met on RTL |
 | Latency (`bench_latency_cycles`) | at most 11 | 7 | 7db947e, runs/011 | met on RTL |
 | Tile cells, synthesized | 46,000 (estimate 23,000) | 30,817 (25,864 without synthesis buffers) | before 19af781, runs/001 | met |
 | Top cells, synthesized | 40,000 (estimate 20,000) | 29,501 with the 24 macros | before 19af781, runs/007 | met |
 | SLVT share of cells | at most 35% | 0.1% of 270,282 (top placed, tile after its tree) | dda9a97, `make checks` | met before routing |
 | Channels between tiles | at most 12 um | 3.9 to 4.3 um | 698ea84, runs/013 | met |
-| Static IR drop, tile | 0.5% | 0.33% (sign-off, fed at its M6 pins, workload activity) | 19af781 tile, runs/012 | met on the old tile grid |
+| Static IR drop, tile | 0.5% | 0.13% (sign-off, fed at its M6 pins, workload activity) | 698ea84, runs/015 | met |
 | Static IR drop, top from the bumps | 1.9% | 0.89% VDD, 0.86% VSS (estimate: placed top, assumed activity) | d4d9f49, runs/040 | open until routed |
 
 Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates.
