@@ -3,7 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_CORES := 4
+# Threads by level, pinned so that runs repeat exactly
+TILE_CORES := 4
+TOP_CORES := 8
 FLOW_SIGNOFF_JOBS := 8
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -12,7 +14,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run ORFS: level name, work folder, targets
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(2) NUM_CORES=$(FLOW_CORES) \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(2) NUM_CORES=$(if $(filter top,$(2)),$(TOP_CORES),$(TILE_CORES)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(3)
 
 # Run a stage only when the content of its inputs has changed
@@ -43,7 +45,7 @@ TILE_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/base
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-early
 .PHONY: tile-route tile-final tile-final-views signoff-tile
 .PHONY: top-synth top-early top-floorplan top-place check-floorplan check-floorplan-top test-check-floorplan
-.PHONY: top-cts top-route top-final signoff-top
+.PHONY: top-cts top-route top-final signoff-top check-layout
 
 tile-synth:
 	$(call stage,tile-synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),\
@@ -61,18 +63,22 @@ tile-cts: tile-place
 	$(call stage,tile-cts,$(FLOW_STAMPS)/tile-place $(TILE_CTS),\
 	  $(call orfs,shf_tile,tile,clean_cts) && $(call orfs,shf_tile,tile,cts))
 
-# Tile views, one session a corner, copied to build/views for the top
+# Tile views, one session a corner
+# The views of the tile's clock tree (build/views-early) serve only the top's
+# synthesis, which reads the tile as a black box. The routed tile's views
+# (build/views) serve the top from its floorplan on.
 TILE_VIEW_STAGE ?= 4_cts
 TILE_VIEWS := build/views
+TILE_EARLY_VIEWS := build/views-early
 tile_view = $(call orfs,shf_tile,tile,run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl \
 	VIEW_STAGE=$(TILE_VIEW_STAGE) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1))
 
 tile-abstract: tile-cts
 	$(call stage,tile-abstract,$(FLOW_STAMPS)/tile-cts flow/scripts/tile_views.tcl,\
 	  $(call tile_view,slow) && $(call tile_view,fast) && $(call tile_view,typical) && \
-	  mkdir -p $(TILE_VIEWS) && \
+	  mkdir -p $(TILE_EARLY_VIEWS) && \
 	  cp $(TILE_RESULTS)/shf_tile.lef $(TILE_RESULTS)/shf_tile_slow.lib \
-	    $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib $(TILE_VIEWS)/)
+	    $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib $(TILE_EARLY_VIEWS)/)
 
 # Tile routing, final database and GDS
 tile-route: tile-cts
@@ -113,12 +119,20 @@ TOP_CTS := flow/dibbler_shf/pre_cts.tcl flow/dibbler_shf/post_cts.tcl flow/scrip
 TOP_FINAL := flow/dibbler_shf/final.tcl
 TOP_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/base
 
-top-synth: tile-abstract
-	$(call stage,top-synth,$(FLOW_STAMPS)/tile-abstract $(wildcard rtl/*.sv) $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
-	  $(call orfs,dibbler_shf,top,clean_synth) && $(call orfs,dibbler_shf,top,synth))
+# The tile's prerequisites of the top's stages. Left empty on make's command
+# line, the top runs on the views in place while the tile is rebuilt; each
+# stage still reruns when the content of the views that it reads changes.
+TOP_SYNTH_TILE ?= tile-abstract
+TOP_TILE ?= tile-final
 
-top-floorplan: top-synth
-	$(call stage,top-floorplan,$(FLOW_STAMPS)/top-synth $(TOP_FLOORPLAN),\
+# Synthesis reads the tile's pins only, so it follows the early LEF.
+top-synth: $(TOP_SYNTH_TILE)
+	$(call stage,top-synth,$(TILE_EARLY_VIEWS)/shf_tile.lef $(wildcard rtl/*.sv) $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
+	  $(call orfs,dibbler_shf,top,clean_synth TILE_VIEWS=$(CURDIR)/$(TILE_EARLY_VIEWS)) && \
+	  $(call orfs,dibbler_shf,top,synth TILE_VIEWS=$(CURDIR)/$(TILE_EARLY_VIEWS)))
+
+top-floorplan: top-synth $(TOP_TILE)
+	$(call stage,top-floorplan,$(FLOW_STAMPS)/top-synth $(TILE_VIEWS)/shf_tile.lef $(TOP_FLOORPLAN),\
 	  $(call orfs,dibbler_shf,top,clean_floorplan) && $(call orfs,dibbler_shf,top,floorplan))
 
 top-place: top-floorplan
@@ -126,8 +140,8 @@ top-place: top-floorplan
 	  $(call orfs,dibbler_shf,top,clean_place) && $(call orfs,dibbler_shf,top,place))
 
 # The top's tree is balanced to the routed tile's views.
-top-cts: top-place tile-final
-	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(FLOW_STAMPS)/tile-final $(TOP_CTS),\
+top-cts: top-place $(TOP_TILE)
+	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(TILE_VIEWS)/shf_tile_slow.lib $(TILE_VIEWS)/shf_tile_fast.lib $(TOP_CTS),\
 	  $(call orfs,dibbler_shf,top,clean_cts) && $(call orfs,dibbler_shf,top,cts))
 
 top-route: top-cts
@@ -138,7 +152,8 @@ top-final: top-route
 	$(call stage,top-final,$(FLOW_STAMPS)/top-route $(TOP_FINAL),\
 	  $(call orfs,dibbler_shf,top,clean_finish) && $(call orfs,dibbler_shf,top,finish))
 
-signoff-top: top-final signoff-tile
+# The top's check 'levels' reads the tile's run, so run the tile's first.
+signoff-top: top-final
 	signoff run signoff/dibbler_shf.toml --out build/signoff/dibbler_shf -j $(FLOW_SIGNOFF_JOBS)
 
 # Constraints of the synthesized top, whose placement CI leaves out
@@ -154,6 +169,13 @@ check-floorplan: tile-place
 check-floorplan-top: top-place
 	openroad -python -exit scripts/check_floorplan.py -- --level top \
 	  --config $(TOP_CONFIG) $(TOP_RESULTS)/3_place.odb
+
+# The same targets on the final layouts, with their wires
+check-layout: tile-final top-final
+	openroad -python -exit scripts/check_floorplan.py -- --level tile \
+	  --config $(TILE_CONFIG) $(TILE_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py -- --level top \
+	  --config $(TOP_CONFIG) $(TOP_RESULTS)/6_final.odb
 
 # The floorplan check must fail on a known bad floorplan
 test-check-floorplan:
