@@ -237,6 +237,14 @@ def check_channels(block, limit):
     passed(f"widest tile channel {widest:.2f} um")
 
 
+def tile_scan_length(config):
+    """Flops of each tile chain, from the top's flow settings."""
+    if not config:
+        return 0
+    match = re.search(r"^export\s+TILE_SCAN_LENGTH\s*=\s*(\d+)", open(config).read(), re.M)
+    return int(match.group(1)) if match else 0
+
+
 def check_routing(block, top_layer, config):
     setting = None
     if config:
@@ -261,8 +269,31 @@ def check_routing(block, top_layer, config):
         passed(f"no signal wire above {top_layer}")
 
 
-def next_flop(net):
-    """The scan flop whose SI the net reaches through buffers, and the net at its SI."""
+def driven_by_port(net, port_name):
+    """Whether a net carries a port's signal, through buffers."""
+    while net is not None:
+        if any(bterm.getName() == port_name for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
+            return False
+        inputs = [iterm.getNet() for iterm in drivers[0].getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        net = inputs[0] if inputs else None
+    return False
+
+
+def output_of(inst):
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.isOutputSignal() and iterm.getNet() is not None]
+    return nets[0] if nets else None
+
+
+def next_stage(net):
+    """The next scan element that a chain's net reaches: ('flop', inst, QN net),
+    ('tile', inst, scan_out net) or ('end', None, last net). Buffers, the lockup
+    latches and the AND gates with scan_mode pass the bit on."""
+    start = net
     pending = [net]
     while pending:
         net = pending.pop(0)
@@ -270,17 +301,28 @@ def next_flop(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "SI":
-                return inst, net
-            if BUFFER.match(inst.getMaster().getName()):
-                outputs = [out.getNet() for out in inst.getITerms()
-                           if out.isOutputSignal() and out.getNet() is not None]
-                pending.extend(outputs)
-    return None, net
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and master.startswith("SDFH"):
+                qn = inst.findITerm("QN").getNet()
+                return "flop", inst, qn
+            match = re.match(r"scan_in\[(\d+)\]$", pin)
+            if master == "shf_tile" and match:
+                out = inst.findITerm(f"scan_out[{match.group(1)}]")
+                return "tile", inst, out.getNet() if out is not None else None
+            if BUFFER.match(master) or (master.startswith("DLL") and pin == "D"):
+                if output_of(inst) is not None:
+                    pending.append(output_of(inst))
+            elif master.startswith("AND2"):
+                others = [other.getNet() for other in inst.getITerms()
+                          if other.isInputSignal() and other.getNet() is not None and other != iterm]
+                if others and driven_by_port(others[0], "scan_mode") and output_of(inst) is not None:
+                    pending.append(output_of(inst))
+    return "end", None, start
 
 
 def ports_reached(net):
-    """Names of the output ports that a net drives, through buffers."""
+    """Names of the output ports that a net drives, through buffers and the scan_mode gates."""
     names = set()
     pending = [net]
     while pending:
@@ -288,19 +330,28 @@ def ports_reached(net):
         names.update(bterm.getName() for bterm in net.getBTerms())
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and BUFFER.match(inst.getMaster().getName()):
-                pending.extend(out.getNet() for out in inst.getITerms()
-                               if out.isOutputSignal() and out.getNet() is not None)
+            if not iterm.isInputSignal() or output_of(inst) is None:
+                continue
+            master = inst.getMaster().getName()
+            if BUFFER.match(master):
+                pending.append(output_of(inst))
+            elif master.startswith("AND2"):
+                others = [other.getNet() for other in inst.getITerms()
+                          if other.isInputSignal() and other.getNet() is not None and other != iterm]
+                if others and driven_by_port(others[0], "scan_mode"):
+                    pending.append(output_of(inst))
     return names
 
 
-def check_scan(block, chains, longest):
+def check_scan(block, chains, longest, tile_length):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst for inst in block.getInsts()
              if re.match(r"DFF", inst.getMaster().getName())]
     if plain:
         fail(f"{len(plain)} flops without scan, first {plain[0].getName()}")
     lengths = []
+    own = 0
+    tiles_seen = set()
     for chain in range(chains):
         port = block.findBTerm(f"scan_in[{chain}]")
         if port is None or port.getNet() is None:
@@ -308,26 +359,38 @@ def check_scan(block, chains, longest):
             continue
         net = port.getNet()
         length = 0
-        while True:
-            flop, _ = next_flop(net)
-            if flop is None:
+        while net is not None:
+            kind, inst, out = next_stage(net)
+            if kind == "end":
+                net = out
                 break
-            length += 1
-            net = flop.findITerm("QN").getNet()
-            if net is None:
-                break
+            if kind == "flop":
+                length += 1
+                own += 1
+            else:
+                # A tile chain counts with its stitched length
+                tile_chain = (inst.getName(), out.getName() if out is not None else None)
+                if tile_chain in tiles_seen:
+                    fail(f"chain {chain} passes {inst.getName()} a second time")
+                    break
+                tiles_seen.add(tile_chain)
+                length += tile_length
+            net = out
         if net is None or f"scan_out[{chain}]" not in ports_reached(net):
             fail(f"chain {chain} of {length} flops does not end at scan_out[{chain}]")
         if length > longest:
             fail(f"chain {chain} holds {length} flops, at most {longest}")
         lengths.append(length)
-    stitched = sum(lengths)
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "shf_tile"]
+    if tile_length and len(tiles_seen) != 2 * len(tiles):
+        fail(f"chains pass {len(tiles_seen)} tile chains, {2 * len(tiles)} expected")
     if not lengths:
         fail("no scan chain found")
-    elif stitched != len(flops):
-        fail(f"chains hold {stitched} of {len(flops)} scan flops")
+    elif own != len(flops):
+        fail(f"chains hold {own} of {len(flops)} scan flops")
     else:
-        passed(f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops hold every scan flop")
+        passed(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+               f"{len(tiles_seen)} tile chains among them, hold every scan flop")
 
 
 def main():
@@ -348,7 +411,7 @@ def main():
     check_macros(block, targets["macros"])
     check_channels(block, targets["tile_channel"])
     check_routing(block, targets["routing_layer"], args.config)
-    check_scan(block, targets["scan_chains"], targets["max_chain"])
+    check_scan(block, targets["scan_chains"], targets["max_chain"], tile_scan_length(args.config))
 
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} failures")

@@ -162,7 +162,7 @@ namespace eval scan_chains {
         $si connect $source
         set source [output_net $flop]
       }
-      reconnect_port "scan_out\[$chain\]" $source
+      buffer_output "scan_out\[$chain\]" $source
       puts "scan_chains: chain $chain holds [llength [lindex $chains $chain]] flops"
     }
   }
@@ -259,7 +259,8 @@ namespace eval scan_chains {
     return {0 0}
   }
 
-  # Drive an output port from a chain's last net, keeping its output buffer
+  # Drive an output port from a chain's last net, keeping its output buffer,
+  # or through a new one where the port was tied and so left unbuffered
   proc drive_output {port_name net} {
     set bterm [[ord::get_db_block] findBTerm $port_name]
     set port_net [$bterm getNet]
@@ -276,7 +277,79 @@ namespace eval scan_chains {
         }
       }
     }
-    reconnect_port $port_name $net
+    buffer_output $port_name $net
+  }
+
+  # Drive an output port from a chain's last net through a new buffer beside the port
+  # The flow buffers its ports before the chains exist, while scan_out is still tied.
+  proc buffer_output {port_name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      error "scan_chains: no port $port_name"
+    }
+    set index [regsub -all {[^0-9]} $port_name ""]
+
+    # Restitching after placement keeps the buffer of the first stitch
+    set buffer [$block findInst scan_out_buffer_$index]
+    if {$buffer eq "NULL"} {
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+      set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
+    } else {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $net
+
+    # Give the port a new net unless the buffer drives it already. Timing-driven
+    # placement removes the first stitch's buffer and merges its nets.
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL" || [[$buffer findITerm Y] getNet] ne $port_net} {
+      set name scan_out_port_$index
+      set suffix 0
+      while {[$block findNet $name] ne "NULL"} {
+        incr suffix
+        set name scan_out_port_${index}_$suffix
+      }
+      set port_net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] disconnect
+      [$buffer findITerm Y] connect $port_net
+      reconnect_port $port_name $port_net
+    }
+
+    # Start beside the chain's last flop; detailed placement legalizes it.
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+      }
+    }
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Gate a top chain's last net by scan_mode, as the RTL gates the tiles' chains
+  proc gate_by_scan_mode {chain net} {
+    set block [ord::get_db_block]
+    set mode [[$block findBTerm scan_mode] getNet]
+    # Take scan_mode behind its input buffer, where there is one
+    foreach iterm [$mode getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set mode [[$inst findITerm Y] getNet]
+        break
+      }
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $mode
+    [$gate findITerm Y] connect $gated
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $gate setLocation {*}[[$iterm getInst] getLocation]
+      }
+    }
+    $gate setPlacementStatus PLACED
+    return $gated
   }
 
   # Remove a tie cell whose net is left without load
@@ -428,7 +501,7 @@ namespace eval scan_chains {
         incr lockups
         puts "scan_chains: chain $chain holds [llength $flops] top flops and [$tile getName]"
       } else {
-        drive_output "scan_out\[$chain\]" $source
+        drive_output "scan_out\[$chain\]" [gate_by_scan_mode $chain $source]
         puts "scan_chains: chain $chain holds [llength $flops] top flops"
       }
     }
