@@ -60,6 +60,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $inputs
   set_output_delay {*}$outside -max 4500 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
+
+  # Shift clocks the SRAMs and the select registers as func does, so the
+  # staging data and the selects keep their earliest arrival from func.
+  set_input_delay {*}$outside -min 150 [get_ports {stage_data[*]}]
+  set_input_delay {*}$outside -min 30 [get_ports {stage_select[*] stage_valid rst_n}]
 } else {
   # Staging data from the set multiplexers
   # The earliest staging data is the SRAM's clock-to-output less its derate and

@@ -63,7 +63,22 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# every port in scan shift
+# staging data and selects in scan shift, from the same SRAMs and registers as in func
+[[timing.port]]
+name = ["stage_data*"]
+modes = ["shift"]
+input_ns = [0.150, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["stage_select*", "stage_valid", "rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# every other port in scan shift
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -43,6 +43,12 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
 export PLACE_DENSITY = 0.60
+
+# Repair slew and load with a margin
+# Routed wires left 301 pins over the 0.32 ns slew limit (worst 0.40 ns)
+# after repair on estimated wires, mostly on the weak scan flops' outputs.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
