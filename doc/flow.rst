@@ -23,7 +23,7 @@ The targets are in ``flow/flow.mk``. Each stage keeps a hash of its inputs (sour
    * - ``make tile-cts``
      - clock tree, then setup and hold repair against the built tree
    * - ``make tile-abstract``
-     - the tile's LEF and a Liberty view for each of the slow, fast and typical corners, each written in its own session and copied to ``build/views``
+     - the tile's LEF and a Liberty view for each of the slow, fast and typical corners from its clock tree, each written in its own session and copied to ``build/views-early``, which only the top's synthesis reads
    * - ``make tile-early``
      - ``signoff run --early`` on the placed tile
    * - ``make tile-route``
@@ -33,7 +33,7 @@ The targets are in ``flow/flow.mk``. Each stage keeps a hash of its inputs (sour
    * - ``make signoff-tile``
      - the tile's full sign-off into ``build/signoff/shf_tile``
    * - ``make top-synth``, ``make top-floorplan``, ``make top-place``
-     - the same stages for the top level, with the tile's views, and the top's chains stitched after global placement
+     - the same stages for the top level, and the top's chains stitched after global placement. Synthesis reads the tile's early views, and the floorplan and placement the routed tile's views in ``build/views``
    * - ``make top-cts``, ``make top-route``, ``make top-final``
      - the top's clock tree against the routed tile's views, its routing on M2 to M7, and its final database and GDS
    * - ``make signoff-top``
@@ -52,7 +52,9 @@ Synthesis maps at the slow corner (``CORNER = WC``) with ``ASAP7_USE_VT = LVT RV
 
 The port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The clock tree step therefore skips its own repair, and ``flow/scripts/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set before it repairs setup and hold. The SDCs take the mode from ``SIGNOFF_MODE``. The flow leaves it unset, so ``scan_en`` and ``scan_mode`` stay free and the shift paths get hold repair, while sign-off holds them at 0 in ``func`` and at 1 in ``shift``.
 
-Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement.
+Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
+
+Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later session that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 8, fixed so that runs repeat exactly.
 
 Tile
 ----
@@ -131,7 +133,7 @@ The tile's port budgets come from the top floorplan. The minimum delays are the 
 Results
 ~~~~~~~
 
-ABC maps most gates to SLVT, so ``flow/scripts/lvt_swap.tcl`` moves every gate to LVT after the floorplan, and repair brings SLVT back only where a path needs it. The clock tree is built from BUFx12 with clock wires estimated on M5 (``flow/scripts/wire_rc.tcl``). Timing is read at SS (0.63 V, 100 C) with 5% derate and 30 ps of setup uncertainty, with ideal clocks after placement and the built tree after clock tree synthesis.
+ABC maps most gates to SLVT, so ``flow/scripts/lvt_swap.tcl`` moves every gate to LVT after the floorplan, and repair brings SLVT back only where a path needs it. The clock tree is built from BUFx12 with clock wires estimated on M5 (``flow/scripts/wire_rc.tcl``). Timing is read at SS (0.63 V, 100 C) with 5% derate and 30 ps of setup uncertainty, with ideal clocks after placement and the built tree after clock tree synthesis. Slew and load are repaired with a margin of 20% (``SLEW_MARGIN``, ``CAP_MARGIN``), because routed wires left 301 pins over the 0.32 ns slew limit after a repair on estimated wires without one. Most were outputs of the weak ``SDFHx1``, which the flow may not upsize, since every ``SDF*`` cell is barred from synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +200,7 @@ Floorplan
 ``flow/dibbler_shf/floorplan.py`` computes the plan from the outline and the two macros' LEF sizes, and the floorplan hooks apply it to the macros that they find by master name (``shf_tile``, ``fakeram7_64x256``).
 
 - The tiles stand in one row from y = 150 um in the order of their index, with channels of about 4 um. Each tile's x is a multiple of 0.432 um, so that the tile lies on the site grid and its M5 pins on the top's M5 tracks (0.048 um). Off those tracks the router finds no access point to the tiles' pins.
-- Each SRAM block is centered under its own four tiles, the west block holding macro 0 of every bank and the east block macro 1. Pair columns 0 to 3 run west to east, bank p at y = 20 um and bank p + 4 above it. Columns 0 and 2 are flipped MY, so that each pair of columns faces a 35 um pin channel.
+- Each SRAM block is centered under its own four tiles, the west block holding macro 0 of every bank and the east block macro 1. Pair columns 0 to 3 run west to east, bank p at y = 20 um and bank p + 4 above it. Columns 0 and 2 are flipped MY, so that each pair of columns faces a 35 um pin channel. Each SRAM also stands on the 0.432 um grid (bank p at y = 19.872 um, bank p + 4 at 68.688 um), which centers its M4 pins on the top's M4 tracks and puts an M5 track across every pin. At the 0.054 um grid the pins lay 12 nm off the M4 tracks, and detailed routing found no path out of the route boxes along the pin edges of one column of SRAMs (DRT-0255). The rows are cut 3 um beside each pin edge, so that no cell stands right at the pins.
 - The keep-out (8, 175) to (38, 205) um holds a placement blockage and routing obstructions on M1 to M7.
 - Pins are spread on M5 along the south edge in the planned order, the operand pins over the east half of the north edge, and the clocks, resets, ring and scan pins on M4 along the west edge between y = 20 and 165 um.
 - The rows that cross the keep-out are cut in two, because tap insertion does not honor the placement blockage.
@@ -208,7 +210,7 @@ The top's flops are swapped to SDFH after the floorplan, as in the tile.
 Scan chains
 ~~~~~~~~~~~
 
-The top's 18 chains are stitched by location after global placement (``flow/dibbler_shf/global_place.tcl``). Each flop is assigned to the clock port behind its clock pin. Chain 17 holds the ``ring_clk`` flops. The core flops are sorted by x: the westernmost share, beside the scan ports, goes to chain 16, and the rest is split in order among chains 0 to 15, so that chain 2t + k lies near tile t and enters that tile's chain k. A ``DLLx1`` lockup latch, clocked by the last top flop's clock, stands between the top's part of a chain and the tile's part, and the tile's ``scan_out`` reaches the port through the gate in the RTL. Each chain is ordered by nearest neighbour from its port, and every synchronizer's second stage follows its first.
+The top's 18 chains are stitched by location after global placement (``flow/dibbler_shf/global_place.tcl``). Each flop is assigned to the clock port behind its clock pin. Chain 17 holds the ``ring_clk`` flops. The core flops are sorted by x: the westernmost share, beside the scan ports, goes to chain 16, and the rest is split in order among chains 0 to 15, so that chain 2t + k lies near tile t and enters that tile's chain k. A ``DLLx1`` lockup latch, clocked by the last top flop's clock, stands between the top's part of a chain and the tile's part, and the tile's ``scan_out`` reaches the port through the gate in the RTL. The ports of chains 16 and 17 are tied off in the RTL, so the stitch ends those chains in an ``AND2`` with ``scan_mode`` and a ``BUFx4`` of its own. Each chain is ordered by nearest neighbour from its port, and every synchronizer's second stage follows its first.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,7 @@ The top's 18 chains are stitched by location after global placement (``flow/dibb
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' clock pins off their net, because the tree builder would put them on the tiles' macro tree. The tiles and the clock gates are balanced on that tree to the insertion delay of the tiles' views. After the tree, ``flow/dibbler_shf/post_cts.tcl`` gives each SRAM a BUFx12 beside its clock pin, fed from the register tree's leaf whose flops lie nearest. Every SRAM input needs about 50 ps of hold at both corners, so the repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree.
+The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' clock pins off their net, because the tree builder would put them on the tiles' macro tree. The tiles and the clock gates are balanced on that tree to the insertion delay of the tiles' views. After the tree, ``flow/dibbler_shf/post_cts.tcl`` gives each SRAM a BUFx12 beside its clock pin. ``flow/dibbler_shf/sram_clock.tcl`` then chooses the net of the ungated register tree that feeds that buffer by clock arrival. It finds the registers that launch the SRAM's inputs, measures the delay from a tap to the SRAM pin, and takes the tree net within 80 um (160 um where none is near enough) whose arrival clocks the SRAM 80 ps ahead of those registers at the slow corner. It repeats the choice from fresh arrivals up to three times, because each move changes the load on the tree. The SRAM's inputs need 50 ps of hold, and its outputs give the time back, since their clock-to-output is 218 ps. Hung on the nearest leaf, the SRAMs were clocked about 130 ps after their registers, and 31,724 hold buffers stood along their pin edges. The repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree.
 
 Placement
 ~~~~~~~~~
@@ -464,7 +466,7 @@ The drop is measured with ``analyze_power_grid`` on a copy of a placed database,
 Constraints
 -----------
 
-Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded by one period of their own clock, and the crossings between ``clk`` and ``ring_clk`` are bounded to one core period, each without a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
+Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. In shift the tile's staging data and selects keep their functional minimum delays (150 ps and 30 ps), because the top clocks the SRAMs and the select registers in shift as it does in func. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded by one period of their own clock, and the crossings between ``clk`` and ``ring_clk`` are bounded to one core period, each without a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
 
 Floorplan check
 ---------------

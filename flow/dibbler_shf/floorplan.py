@@ -18,7 +18,10 @@ TILE_CHANNEL = 4.0
 TILES = 8
 # A tile's pins lie on its own M5 tracks, so it must stand on the top's M5
 # track pitch (0.048 um) as well as on the site grid: off it, the router found
-# no access point to the tiles' clk pins (DRT-0073).
+# no access point to the tiles' clk pins (DRT-0073). The SRAMs stand on the same
+# grid, which centers their M4 pins on the top's M4 tracks and puts an M5 track
+# across each pin; 12 nm off the tracks, detailed routing found no path out of
+# some of their pin edges (DRT-0255).
 TILE_GRID = 0.432
 
 # SRAM blocks
@@ -67,7 +70,7 @@ def sram_block(left, right, sram_width, sram_height):
         orient = "MY" if pair % 2 == 0 else "R0"
         for upper in (0, 1):
             y = SRAM_BOTTOM + upper * (sram_height + BANK_GAP)
-            slots[(pair, upper)] = (snap(x), snap(y), orient)
+            slots[(pair, upper)] = (snap_tile(x), snap_tile(y), orient)
     return slots
 
 

@@ -28,6 +28,7 @@ proc clock_leaves {root} {
 }
 
 set block [ord::get_db_block]
+set ::sram_clock_buffers {}
 
 # Hang each SRAM on the nearest leaf of its own clock's register tree
 set sram_index 0
@@ -60,6 +61,7 @@ dict for {name net_name} $::sram_clock_nets {
   }
   incr sram_index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$sram_index]
+  dict set ::sram_clock_buffers $name [list $buffer $root]
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $best
@@ -77,6 +79,17 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+
+# Move each SRAM's clock buffer up the tree, so that the SRAM is clocked ahead
+# of the registers that launch its inputs. Hung on the nearest leaf, the SRAMs
+# were clocked about 130 ps after those registers at the fast corner, and their
+# 50 ps hold time took 31,724 hold buffers along their pin edges, where
+# detailed routing then found no path (DRT-0255).
+source $::env(TOP_FLOW_DIR)/sram_clock.tcl
+# 80 ps at the slow corner covers the 50 ps hold time and the derates on the
+# branches that the SRAM and its registers do not share; the inputs give it
+# back from setup slack of several hundred ps.
+sram_clock::advance $::sram_clock_buffers 80
 
 # Repair setup and hold
 # Every SRAM input needs about 50 ps of hold at both corners, which took more
