@@ -496,7 +496,11 @@ namespace eval scan_chains {
         [$latch findITerm Q] connect $latch_net
         $tile_pin disconnect
         $tile_pin connect $latch_net
-        $latch setLocation {*}[$last getLocation]
+        # Place the latch at the tile's pin, since its output has half a cycle.
+        # Beside the last top flop it drove 100 um of wire into the tile and
+        # missed setup in func by 103 ps, the tile's pin having no case analysis.
+        lassign [$tile_pin getAvgXY] found pin_x pin_y
+        $latch setLocation $pin_x [expr {$pin_y - 1000}]
         $latch setPlacementStatus PLACED
         incr lockups
         puts "scan_chains: chain $chain holds [llength $flops] top flops and [$tile getName]"
