@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/scan.mk
 
 # Reference model tests, which also hold the generated ROM and vectors to their generators
 model-test:
@@ -39,8 +40,16 @@ ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check
 	@echo "ci: all steps passed"
 
 # Every level from the sources to GDS, then sign-off and the own checks
-signoff: signoff-tile signoff-top checks
-	@echo "signoff: both levels run"
+# Each step runs even when one before it fails, and the target fails at the end.
+SIGNOFF_STEPS := signoff-tile signoff-top check-layout scan-flush checks
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
 
 clean:
 	rm -rf build/*

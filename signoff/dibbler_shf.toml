@@ -3,6 +3,9 @@
 include = "signoff/dibbler_shf.limits.toml"
 design = "design.json"
 
+# the flat top holds eight tiles and 16 SRAMs, so every tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/flow/top/results/asap7/dibbler_shf/base/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/dibbler_shf/base/6_final.odb"
