@@ -43,7 +43,7 @@ TILE_CTS := flow/scripts/post_cts.tcl
 TILE_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-early
-.PHONY: tile-route tile-final tile-final-views signoff-tile
+.PHONY: tile-route tile-eco tile-final tile-final-views signoff-tile
 .PHONY: top-synth top-early top-floorplan top-place check-floorplan check-floorplan-top test-check-floorplan
 .PHONY: top-cts top-route top-final signoff-top check-layout
 
@@ -70,8 +70,9 @@ tile-cts: tile-place
 TILE_VIEW_STAGE ?= 4_cts
 TILE_VIEWS := build/views
 TILE_EARLY_VIEWS := build/views-early
+TILE_VIEW_VARIANT ?= base
 tile_view = $(call orfs,shf_tile,tile,run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl \
-	VIEW_STAGE=$(TILE_VIEW_STAGE) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1))
+	VIEW_STAGE=$(TILE_VIEW_STAGE) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) FLOW_VARIANT=$(TILE_VIEW_VARIANT))
 
 tile-abstract: tile-cts
 	$(call stage,tile-abstract,$(FLOW_STAMPS)/tile-cts flow/scripts/tile_views.tcl,\
@@ -85,20 +86,33 @@ tile-route: tile-cts
 	$(call stage,tile-route,$(FLOW_STAMPS)/tile-cts,\
 	  $(call orfs,shf_tile,tile,clean_route) && $(call orfs,shf_tile,tile,route))
 
+# Repair after routing, as its own flow variant
+# The ECO starts from the routed database of the base variant each time, and
+# the final database, GDS and views come from the variant.
+TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
+tile-eco: tile-route
+	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route flow/scripts/eco.tcl,\
+	  mkdir -p $(TILE_ECO_RESULTS) && rm -f $(TILE_ECO_RESULTS)/* && \
+	  cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/ && \
+	  $(call orfs,shf_tile,tile,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    ECO_SDC=$(CURDIR)/$(TILE_SDC) RUN_LOG_NAME_STEM=eco))
+
 # The final views replace the early ones in build/views.
-tile-final: tile-route
-	$(call stage,tile-final,$(FLOW_STAMPS)/tile-route flow/scripts/tile_views.tcl,\
-	  $(call orfs,shf_tile,tile,clean_finish) && $(call orfs,shf_tile,tile,finish) && \
+tile-final: tile-eco
+	$(call stage,tile-final,$(FLOW_STAMPS)/tile-eco flow/scripts/tile_views.tcl,\
+	  $(call orfs,shf_tile,tile,FLOW_VARIANT=eco do-finish) && \
+	  $(call orfs,shf_tile,tile,FLOW_VARIANT=eco do-gds) && \
 	  $(MAKE) tile-final-views)
 
 tile-final-views: TILE_VIEW_STAGE = 6_final
+tile-final-views: TILE_VIEW_VARIANT = eco
 tile-final-views:
 	$(call tile_view,slow) && $(call tile_view,fast) && $(call tile_view,typical)
 	mkdir -p $(TILE_VIEWS)
-	cp $(TILE_RESULTS)/shf_tile.lef $(TILE_RESULTS)/shf_tile_slow.lib \
-	  $(TILE_RESULTS)/shf_tile_fast.lib $(TILE_RESULTS)/shf_tile_typical.lib \
-	  $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/shf_tile.gds
+	cp $(TILE_ECO_RESULTS)/shf_tile.lef $(TILE_ECO_RESULTS)/shf_tile_slow.lib \
+	  $(TILE_ECO_RESULTS)/shf_tile_fast.lib $(TILE_ECO_RESULTS)/shf_tile_typical.lib \
+	  $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/shf_tile.gds
 
 signoff-tile: tile-final
 	signoff run signoff/shf_tile.toml --out build/signoff/shf_tile -j $(FLOW_SIGNOFF_JOBS)
@@ -173,7 +187,7 @@ check-floorplan-top: top-place
 # The same targets on the final layouts, with their wires
 check-layout: tile-final top-final
 	openroad -python -exit scripts/check_floorplan.py -- --level tile \
-	  --config $(TILE_CONFIG) $(TILE_RESULTS)/6_final.odb
+	  --config $(TILE_CONFIG) $(TILE_ECO_RESULTS)/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py -- --level top \
 	  --config $(TOP_CONFIG) $(TOP_RESULTS)/6_final.odb
 

@@ -5,8 +5,8 @@ design = "designs/shf_tile.json"
 
 [files]
 synth = "build/flow/tile/results/asap7/shf_tile/base/1_2_yosys.v"
-odb = "build/flow/tile/results/asap7/shf_tile/base/6_final.odb"
-gds = "build/flow/tile/results/asap7/shf_tile/base/6_final.gds"
+odb = "build/flow/tile/results/asap7/shf_tile/eco/6_final.odb"
+gds = "build/flow/tile/results/asap7/shf_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@
 # Scan flush on a netlist with one chain cut
 set -u
 cd "$(dirname "$0")/../.."
-netlist=${1:-build/flow/tile/results/asap7/shf_tile/base/6_final.v}
+netlist=${1:-build/flow/tile/results/asap7/shf_tile/eco/6_final.v}
 out=${2:-build/scan/bad}
 simulator=${SCAN_SIMULATOR:-verilator}
 python=${PYTHON:-python3}

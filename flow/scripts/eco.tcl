@@ -1,0 +1,96 @@
+# Repair after routing by threshold voltage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Read the constraints again with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for each corner
+# One SPEF read for all corners left fast-corner hold a few ps from sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_extracted.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Same cell in another threshold voltage, or the cell itself where there is none
+# The flavors share one layout, so a swap needs no placement or routing.
+proc flavor {master vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem old]} {
+    return $master
+  }
+  set lib_cells [get_lib_cells -quiet */$stem$vt]
+  if {![llength $lib_cells]} {
+    return $master
+  }
+  return $stem$vt
+}
+
+proc swap {inst vt} {
+  set master [[$inst getMaster] getName]
+  set target [flavor $master $vt]
+  if {$target eq $master} {
+    return 0
+  }
+  replace_cell [$inst getName] [lindex [get_lib_cells */$target] 0]
+  return 1
+}
+
+# Pins over their slew limit, from the timer's own check
+proc slew_violators {} {
+  set report [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Drive every pin over its slew limit from the SLVT flavor of its driver
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins [slew_violators]
+  set swapped 0
+  foreach pin $pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      incr swapped [swap [sta::sta_to_db_inst [get_cells -of_objects $driver]] SL]
+    }
+  }
+  puts "eco: pass $pass, [llength $pins] pins over the slew limit, $swapped drivers to SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit left"
+
+# Slow the last cell before each endpoint that misses hold
+# The margin covers the few ps by which this extraction and sign-off's differ.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin]
+  foreach path $paths {
+    set points [get_property $path points]
+    set driver [get_property [lindex $points end-1] pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set vt [expr {[string match *_SL [[$inst getMaster] getName]] ? "L" : "R"}]
+    incr swapped [swap $inst $vt]
+  }
+  puts "eco: pass $pass, [llength $paths] hold endpoints under $hold_margin ps, $swapped cells slowed"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
