@@ -54,7 +54,7 @@ The port budgets count from the mean clock arrival at the registers (``at_mean_a
 
 Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
 
-Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later session that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 8, fixed so that runs repeat exactly.
+Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later session that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 12, fixed so that runs repeat exactly.
 
 Tile
 ----

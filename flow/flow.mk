@@ -5,7 +5,7 @@ FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 # Threads by level, pinned so that runs repeat exactly
 TILE_CORES := 4
-TOP_CORES := 8
+TOP_CORES := 12
 FLOW_SIGNOFF_JOBS := 8
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
@@ -18,6 +18,8 @@ orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(3)
 
 # Run a stage only when the content of its inputs has changed
+# Stages call ORFS's do- targets, which skip its own checks of file dates: a
+# new tile view would otherwise send the top back to synthesis.
 # Arguments: stamp name, input files, commands. The stamp holds a hash of the
 # inputs, the previous stage's stamp among them.
 define stage
@@ -53,15 +55,15 @@ tile-synth:
 
 tile-floorplan: tile-synth
 	$(call stage,tile-floorplan,$(FLOW_STAMPS)/tile-synth $(TILE_FLOORPLAN),\
-	  $(call orfs,shf_tile,tile,clean_floorplan) && $(call orfs,shf_tile,tile,floorplan))
+	  $(call orfs,shf_tile,tile,do-floorplan))
 
 tile-place: tile-floorplan
 	$(call stage,tile-place,$(FLOW_STAMPS)/tile-floorplan $(TILE_PLACE),\
-	  $(call orfs,shf_tile,tile,clean_place) && $(call orfs,shf_tile,tile,place))
+	  $(call orfs,shf_tile,tile,do-place))
 
 tile-cts: tile-place
 	$(call stage,tile-cts,$(FLOW_STAMPS)/tile-place $(TILE_CTS),\
-	  $(call orfs,shf_tile,tile,clean_cts) && $(call orfs,shf_tile,tile,cts))
+	  $(call orfs,shf_tile,tile,do-cts))
 
 # Tile views, one session a corner
 # The views of the tile's clock tree (build/views-early) serve only the top's
@@ -84,7 +86,7 @@ tile-abstract: tile-cts
 # Tile routing, final database and GDS
 tile-route: tile-cts
 	$(call stage,tile-route,$(FLOW_STAMPS)/tile-cts,\
-	  $(call orfs,shf_tile,tile,clean_route) && $(call orfs,shf_tile,tile,route))
+	  $(call orfs,shf_tile,tile,do-route))
 
 # Repair after routing, as its own flow variant
 # The ECO starts from the routed database of the base variant each time, and
@@ -147,24 +149,24 @@ top-synth: $(TOP_SYNTH_TILE)
 
 top-floorplan: top-synth $(TOP_TILE)
 	$(call stage,top-floorplan,$(FLOW_STAMPS)/top-synth $(TILE_VIEWS)/shf_tile.lef $(TOP_FLOORPLAN),\
-	  $(call orfs,dibbler_shf,top,clean_floorplan) && $(call orfs,dibbler_shf,top,floorplan))
+	  $(call orfs,dibbler_shf,top,do-floorplan))
 
 top-place: top-floorplan
 	$(call stage,top-place,$(FLOW_STAMPS)/top-floorplan $(TOP_PLACE),\
-	  $(call orfs,dibbler_shf,top,clean_place) && $(call orfs,dibbler_shf,top,place))
+	  $(call orfs,dibbler_shf,top,do-place))
 
 # The top's tree is balanced to the routed tile's views.
 top-cts: top-place $(TOP_TILE)
 	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(TILE_VIEWS)/shf_tile_slow.lib $(TILE_VIEWS)/shf_tile_fast.lib $(TOP_CTS),\
-	  $(call orfs,dibbler_shf,top,clean_cts) && $(call orfs,dibbler_shf,top,cts))
+	  $(call orfs,dibbler_shf,top,do-cts))
 
 top-route: top-cts
 	$(call stage,top-route,$(FLOW_STAMPS)/top-cts,\
-	  $(call orfs,dibbler_shf,top,clean_route) && $(call orfs,dibbler_shf,top,route))
+	  $(call orfs,dibbler_shf,top,do-route))
 
 top-final: top-route
 	$(call stage,top-final,$(FLOW_STAMPS)/top-route $(TOP_FINAL),\
-	  $(call orfs,dibbler_shf,top,clean_finish) && $(call orfs,dibbler_shf,top,finish))
+	  $(call orfs,dibbler_shf,top,do-finish) && $(call orfs,dibbler_shf,top,do-gds))
 
 # The top's check 'levels' reads the tile's run, so run the tile's first.
 signoff-top: top-final
