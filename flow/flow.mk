@@ -93,9 +93,11 @@ tile-route: tile-cts
 # the final database, GDS and views come from the variant.
 TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
 tile-eco: tile-route
-	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route flow/scripts/eco.tcl,\
+	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route flow/scripts/eco.tcl flow/scripts/eco_extract.tcl,\
 	  mkdir -p $(TILE_ECO_RESULTS) && rm -f $(TILE_ECO_RESULTS)/* && \
 	  cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/ && \
+	  $(call orfs,shf_tile,tile,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=eco_extract) && \
 	  $(call orfs,shf_tile,tile,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    ECO_SDC=$(CURDIR)/$(TILE_SDC) RUN_LOG_NAME_STEM=eco))
 

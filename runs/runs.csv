@@ -15,3 +15,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 014-top-route,698ea84,dibbler_shf,global route (detailed route stopped),,,,0,,,
 015-tile-grid,698ea84,shf_tile,GDS and sign-off,0.000,0.000,-0.054,0,0,3038.0,
 040-power-grid,d4d9f49,both,power grid on placed copies,,,,,,,
+016-top-sram-clock,45c0af6,dibbler_shf,clock tree and repair on copies; detailed route tried,-0.144,-0.229,,0,,,
+017-tile-eco,d0446a0 with the ECO's extraction apart,shf_tile,GDS and sign-off after the threshold-voltage ECO,0.000,0.000,0.004,0,0,3039.0,29198

@@ -41,6 +41,7 @@ LEVELS = {
 
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 BUFFER = re.compile(r"^(BUF|HB|INV)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
 
@@ -88,7 +89,8 @@ def check_utilization(block, target):
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        # Fill cells take the space that the final layout leaves free
+        if master.isBlock() or FILL.match(master.getName()):
             continue
         cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     free = core_area
@@ -139,16 +141,18 @@ def sbox_layers(shape):
 
 
 def wire_boxes(block, wire):
-    """Layer name and box of every segment and via of a routed net."""
+    """Layer name and box of every segment of a routed net."""
     boxes = []
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if shape.isVia():
-            continue
-        layer = shape.getTechLayer()
-        boxes.append((layer.getName(), box_of(block, shape.getBox())))
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            shape = segment.shape
+            if shape.isVia():
+                continue
+            boxes.append((shape.getTechLayer().getName(), box_of(block, shape.getBox())))
     return boxes
 
 

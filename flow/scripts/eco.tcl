@@ -9,13 +9,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires for each corner
+# Read the routed wires for each corner, from eco_extract.tcl
 # One SPEF read for all corners left fast-corner hold a few ps from sign-off's.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_extracted.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_extracted.spef
 }
 
 # Same cell in another threshold voltage, or the cell itself where there is none
