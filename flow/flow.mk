@@ -47,7 +47,7 @@ TILE_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/base
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-early
 .PHONY: tile-route tile-eco tile-final tile-final-views signoff-tile
 .PHONY: top-synth top-early top-floorplan top-place check-floorplan check-floorplan-top test-check-floorplan
-.PHONY: top-cts top-route top-final signoff-top check-layout
+.PHONY: top-cts top-route top-eco top-final signoff-top check-layout
 
 tile-synth:
 	$(call stage,tile-synth,$(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG),\
@@ -91,15 +91,19 @@ tile-route: tile-cts
 # Repair after routing, as its own flow variant
 # The ECO starts from the routed database of the base variant each time, and
 # the final database, GDS and views come from the variant.
+# Arguments: level, work folder, routed results, variant results, SDC
+ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+eco_run = mkdir -p $(4) && rm -f $(4)/* && \
+	cp $(3)/5_route.odb $(3)/5_route.sdc $(4)/ && \
+	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract) && \
+	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  ECO_SDC=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=eco)
+
 TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
 tile-eco: tile-route
-	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route flow/scripts/eco.tcl flow/scripts/eco_extract.tcl,\
-	  mkdir -p $(TILE_ECO_RESULTS) && rm -f $(TILE_ECO_RESULTS)/* && \
-	  cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/ && \
-	  $(call orfs,shf_tile,tile,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-	    RUN_LOG_NAME_STEM=eco_extract) && \
-	  $(call orfs,shf_tile,tile,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    ECO_SDC=$(CURDIR)/$(TILE_SDC) RUN_LOG_NAME_STEM=eco))
+	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route $(ECO_INPUTS),\
+	  $(call eco_run,shf_tile,tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_SDC)))
 
 # The final views replace the early ones in build/views.
 tile-final: tile-eco
@@ -166,9 +170,15 @@ top-route: top-cts
 	$(call stage,top-route,$(FLOW_STAMPS)/top-cts,\
 	  $(call orfs,dibbler_shf,top,do-route))
 
-top-final: top-route
-	$(call stage,top-final,$(FLOW_STAMPS)/top-route $(TOP_FINAL),\
-	  $(call orfs,dibbler_shf,top,do-finish) && $(call orfs,dibbler_shf,top,do-gds))
+TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
+top-eco: top-route
+	$(call stage,top-eco,$(FLOW_STAMPS)/top-route $(ECO_INPUTS),\
+	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC)))
+
+top-final: top-eco
+	$(call stage,top-final,$(FLOW_STAMPS)/top-eco $(TOP_FINAL),\
+	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco do-finish) && \
+	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco do-gds))
 
 # The top's check 'levels' reads the tile's run, so run the tile's first.
 signoff-top: top-final
@@ -193,7 +203,7 @@ check-layout: tile-final top-final
 	openroad -python -exit scripts/check_floorplan.py -- --level tile \
 	  --config $(TILE_CONFIG) $(TILE_ECO_RESULTS)/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py -- --level top \
-	  --config $(TOP_CONFIG) $(TOP_RESULTS)/6_final.odb
+	  --config $(TOP_CONFIG) $(TOP_ECO_RESULTS)/6_final.odb
 
 # The floorplan check must fail on a known bad floorplan
 test-check-floorplan:

@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SCAN_BUILD := build/scan
 SCAN_TILE_NETLIST ?= build/flow/tile/results/asap7/shf_tile/eco/6_final.v
-SCAN_TOP_NETLIST ?= build/flow/top/results/asap7/dibbler_shf/base/6_final.v
+SCAN_TOP_NETLIST ?= build/flow/top/results/asap7/dibbler_shf/eco/6_final.v
 SCAN_SIMULATOR ?= verilator
 SCAN_FLUSH = $(PYTHON) tests/scan/scan_flush.py --sram macros/fakeram7_64x256.sv --simulator $(SCAN_SIMULATOR)
 

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/top/results/asap7/dibbler_shf/base/1_2_yosys.v"
-odb = "build/flow/top/results/asap7/dibbler_shf/base/6_final.odb"
-gds = "build/flow/top/results/asap7/dibbler_shf/base/6_final.gds"
+odb = "build/flow/top/results/asap7/dibbler_shf/eco/6_final.odb"
+gds = "build/flow/top/results/asap7/dibbler_shf/eco/6_final.gds"
 
 [[mode]]
 name = "func"

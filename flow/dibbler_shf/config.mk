@@ -22,6 +22,8 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export TILE_LEF = $(TILE_VIEWS)/shf_tile.lef
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/shf_tile_slow.lib
+# The tile's layout goes into the top's GDS; the SRAM model has none (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS = $(TILE_VIEWS)/shf_tile.gds
 
 # Synthesis
 export CORNER = WC

@@ -66,6 +66,26 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "eco: [llength [slew_violators]] pins over the slew limit left"
 
+# Speed up every gate on each path that misses setup
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr swapped [swap $inst SL]
+    }
+  }
+  puts "eco: pass $pass, [llength $paths] setup endpoints under $setup_margin ps, $swapped cells to SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # Slow the last cell before each endpoint that misses hold
 # The margin covers the few ps by which this extraction and sign-off's differ.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
