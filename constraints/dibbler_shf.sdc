@@ -70,21 +70,26 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
+# Chain 17 holds the ring flops, so its ports shift on ring_clk.
+set ring_scan_input [get_ports {scan_in[17]}]
+set ring_scan_output [get_ports {scan_out[17]}]
 
 if {$mode eq "shift"} {
   # Core ports in scan shift
-  set core_inputs [concat $rf_inputs $cmd_inputs $opd_inputs $scan_inputs]
-  set core_outputs [concat $rf_outputs $cmd_outputs $opd_outputs $scan_outputs]
+  set core_scan_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
+  set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
+  set core_inputs [concat $rf_inputs $cmd_inputs $opd_inputs $core_scan_inputs]
+  set core_outputs [concat $rf_outputs $cmd_outputs $opd_outputs $core_scan_outputs]
   set_input_delay {*}$core_outside -max 4500 $core_inputs
   set_input_delay {*}$core_outside -min 0 $core_inputs
   set_output_delay {*}$core_outside -max 4500 $core_outputs
   set_output_delay {*}$core_outside -min 0 $core_outputs
 
-  # Ring ports in scan shift
-  set_input_delay {*}$ring_outside -max 4500 $ring_inputs
-  set_input_delay {*}$ring_outside -min 0 $ring_inputs
-  set_output_delay {*}$ring_outside -max 4500 $ring_outputs
-  set_output_delay {*}$ring_outside -min 0 $ring_outputs
+  # Ring ports in scan shift, with the ring chain's own scan ports
+  set_input_delay {*}$ring_outside -max 4500 [concat $ring_inputs $ring_scan_input]
+  set_input_delay {*}$ring_outside -min 0 [concat $ring_inputs $ring_scan_input]
+  set_output_delay {*}$ring_outside -max 4500 [concat $ring_outputs $ring_scan_output]
+  set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $ring_scan_output]
 } else {
   # Register-file read ports
   set_input_delay {*}$core_outside -max 400 $rf_inputs

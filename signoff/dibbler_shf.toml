@@ -51,6 +51,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# bits 63:20 of a command are reserved and ignored, as the interface specification gives them
+[[allow]]
+what = "unread_input"
+names = ["cmd_data*"]
+reason = "the command's bits 63:20 are reserved and ignored"
+
+# the core and ring domains exchange profiles and status by two four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.command_request_q", "u_config.command_acknowledge_q", "u_config.status_request_q", "u_config.status_acknowledge_q", "u_config.profiles_valid"]
+reason = "handshake requests, acknowledges and the profiles-valid flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.command_format_q", "u_config.command_saturate_q", "u_config.command_start_q", "u_config.command_clear_q", "u_config.holding_status_q", "u_config.holding_count_q"]
+reason = "words that the handshake holds stable; the far side loads them only on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized on assertion and release; scan mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, synchronized into both domains on assertion and release; scan mode bypasses it"
+
 # lockup latches where a chain passes from the top's flops into a tile
 [[allow]]
 what = "latch"
