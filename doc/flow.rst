@@ -54,6 +54,8 @@ The port budgets count from the mean clock arrival at the registers (``at_mean_a
 
 Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
 
+After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant and repair it by threshold voltage alone, since the flavors share one layout (``flow/scripts/eco.tcl``). The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin to SLVT, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
+
 Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later session that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 12, fixed so that runs repeat exactly.
 
 Tile

@@ -190,7 +190,7 @@ The tile's port budgets follow from the top floorplan. Staging data leaves the S
 Floorplan
 ---------
 
-The block is 512 x 300 um, 1.7:1 with the long side south. The first cut was 480 x 300 um. The synthesized tile needs 54.4 x 99.9 um at 52% utilization, 6.4 um wider than planned, so the tile row from x = 44 um ends at 507.4 um and the die grew to 512 um. The outline is locked at RTL freeze once the spare pipeline stages are decided.
+The block is 512 x 300 um, 1.7:1 with the long side south. The first cut was 480 x 300 um. The synthesized tile needs 54.4 x 99.9 um at 52% utilization, 6.4 um wider than planned, so the tile row from x = 44 um ends at 507.4 um and the die grew to 512 um. The RTL is frozen, and no spare pipeline stage is built. The routed tile has 90.6 ps of setup slack at SS, and the routed top meets setup in func with 2.4 ps after its ECO, so no path calls for another stage. The outline at freeze is a die of 512 x 300 um (153,600 um2) with its core from (1.08, 1.08) to (510.948, 298.89) um, and a tile of 54.432 x 99.9 um (5,437.8 um2) with a core of 5,272.2 um2. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

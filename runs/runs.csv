@@ -16,4 +16,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015-tile-grid,698ea84,shf_tile,GDS and sign-off,0.000,0.000,-0.054,0,0,3038.0,
 040-power-grid,d4d9f49,both,power grid on placed copies,,,,,,,
 016-top-sram-clock,45c0af6,dibbler_shf,clock tree and repair on copies; detailed route tried,-0.144,-0.229,,0,,,
-017-tile-eco,d0446a0 with the ECO's extraction apart,shf_tile,GDS and sign-off after the threshold-voltage ECO,0.000,0.000,0.004,0,0,3039.0,29198
+017-tile-eco,6f9ea85,shf_tile,GDS and sign-off after the threshold-voltage ECO,0.000,0.000,0.004,0,0,3039.0,29198
+018-top-route,2789d34,dibbler_shf,GDS and sign-off after the threshold-voltage ECO,0.002,0.000,-0.054,0,0,5572.0,49677

@@ -2,33 +2,36 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: not signed off.** The tile is routed to GDS, and its sign-off run fails on shift-mode hold, slew, port skew at one register and two scan-out port buffers. The top has its scan chains, clock tree and global route, but detailed routing stops beside two SRAMs, so none of its layout checks has run. The open items are listed in `signoff/pending`. The RTL is not frozen yet.
+**Status: not signed off.** Both levels are routed to GDS, and `signoff run` has run on each in both modes at every corner. The tile's sign-off is open on slew alone, on four high-fanout nets. The top meets setup in func (+2.4 ps at SS), DRC, LVS, routing, static drop and power, and is open on hold, shift-mode timing of the ring chain's scan ports, port skew and clock slew of the operand register's gated branch, slew on the scan enable, and three checks whose configuration is not complete yet. Every open item stands in `signoff/pending` with its figure. The RTL is frozen.
 
-![placed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge](runs/top_place.png)
+![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M8 and M9 straps](runs/top_route.png)
 
 ## Targets and measured results
 
-Figures are from the runs in `runs/`, on the files of the commit named. Placed and clock-tree timing of the top uses estimated wires, so it is not a sign-off figure.
+Figures are from sign-off runs on the files of the commit named, recorded in `runs/` and `runs/signoff.csv`. Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, tile, routed, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +146.5 ps setup slack (sign-off) | 698ea84, runs/015 | met |
-| Hold, tile, routed, 8 ps | not negative | func +5.1 ps (SS), +7.6 ps (FF); shift -54.2 ps (SS), 435 endpoints | 698ea84, runs/015 | open |
-| Tile slew and port skew | 0.32 ns, 50 ps | 301 pins over (worst 0.40 ns); port skew 51.9 ps | 698ea84, runs/015 | open |
-| Core clock, top, after its tree | 1.0 GHz | -141.8 ps at clock-gate enables | 698ea84, runs/013 | open |
-| Hold, top, after its tree | not negative | -16.2 ps | 698ea84, runs/013 | open |
-| Top routing | routed, no markers | global route 0 overflow; detailed route stops (DRT-0255) | 698ea84, runs/014 | open |
-| Tile DRC and LVS | clean | 0 markers, LVS passes | 698ea84, runs/015 | met |
-| Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | 7db947e, runs/011 | met on RTL |
-| Latency (`bench_latency_cycles`) | at most 11 | 7 | 7db947e, runs/011 | met on RTL |
-| Tile cells, synthesized | 46,000 (estimate 23,000) | 30,817 (25,864 without synthesis buffers) | before 19af781, runs/001 | met |
-| Top cells, synthesized | 40,000 (estimate 20,000) | 29,501 with the 24 macros | before 19af781, runs/007 | met |
-| SLVT share of cells | at most 35% | 0.1% of 270,282 (top placed, tile after its tree) | dda9a97, `make checks` | met before routing |
-| Channels between tiles | at most 12 um | 3.9 to 4.3 um | 698ea84, runs/013 | met |
-| Static IR drop, tile | 0.5% | 0.13% (sign-off, fed at its M6 pins, workload activity) | 698ea84, runs/015 | met |
-| Static IR drop, top from the bumps | 1.9% | 0.89% VDD, 0.86% VSS (estimate: placed top, assumed activity) | d4d9f49, runs/040 | open until routed |
-
-Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates.
+| Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +90.6 ps setup slack | 6f9ea85, runs/017 | met |
+| Hold, tile, 8 ps uncertainty | not negative | +3.7 ps (FF), +7.7 ps (SS), both modes | 6f9ea85, runs/017 | met |
+| Tile slew | 0.32 ns | 95 pins over at SS, 145 at FF (worst 0.344 ns) | 6f9ea85, runs/017 | open |
+| Tile port skew, clock slew | 50 ps, 60 ps | 48.9 ps, 37.1 ps | 6f9ea85, runs/017 | met |
+| Tile DRC, LVS, routing | clean | 0 markers, LVS passes | 6f9ea85, runs/017 | met |
+| Core clock, top, func | 1.0 GHz | +2.4 ps (SS), +144.8 ps (FF) | 2789d34, runs/018 | met |
+| Hold, top, func | not negative | -54.1 ps at FF on 1,064 endpoints, -21.4 ps at SS on 5 | 2789d34, runs/018 | open |
+| Shift mode, top | 100 MHz, hold not negative | -4.11 ns on `scan_in[17]` (SDC fixed since), hold -105.6 ps at SS | 2789d34, runs/018 | open |
+| Top port skew, clock slew | 50 ps, 60 ps | 130.8 ps (796 of 3,287 registers), 155.6 ps on 14 pins | 2789d34, runs/018 | open |
+| Top DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS passes, 0 router markers | 2789d34, runs/018 | met |
+| Static IR drop, tile | 0.5% | 0.14% at its M6 pins | 6f9ea85, runs/017 | met |
+| Static IR drop, top from the 60 bumps | 1.9% | 1.12% (7.8 mV) | 2789d34, runs/018 | met |
+| Power at the workload (TT) | | tile 5.20 mW, block 160.8 mW | runs/017, runs/018 | estimate |
+| Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | 2789d34, runs/018 | met |
+| Latency (`bench_latency_cycles`) | at most 11 | 7 | 2789d34, runs/018 | met |
+| Tile cells, synthesized | 46,000 (estimate 23,000) | 30,817 (25,863 logic cells) | runs/017 | met |
+| Top cells, synthesized | 40,000 (estimate 20,000) | 29,001 | runs/018 | met |
+| SLVT share of cells | at most 35% | 0.3% of 283,261 (tile 0.2%, top 1.2%) | `make checks` on runs/017 and 018 | met |
+| Channels between tiles | at most 12 um | at most 4.32 um | `make check-layout` on runs/018 | met |
+| Scan chains | every chain flushes | 2 of 2 tile chains, 18 of 18 top chains | `make scan-flush` on runs/017 and 018 | met |
 
 ## Layout of the repository
 
@@ -51,7 +54,22 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
 ## Sign-off
 
-`make signoff-tile` and `make signoff-top` run the `signoff` command on each level's routed database (`signoff/shf_tile.toml`, `signoff/dibbler_shf.toml`, each including the specification's limits). Items that are not met yet stand in `signoff/pending` with their figures. The project's own scripts cover what the command does not measure, and `make checks` runs them: flat timing across the hierarchy (`scripts/checks/flat_timing.tcl`), the SLVT share (`scripts/checks/vt_share.py`), and clock skew and insertion at the port registers (`scripts/checks/port_clock.tcl`). `make test-checks` shows each failing on a bad input. The floorplan targets (utilization, keep-out, pin sides, macro orientation, channels, routing layers, scan chains) are held by `scripts/check_floorplan.py`, and the bump-to-grid map is written by `scripts/bump_map.py`.
+`make signoff-tile` and `make signoff-top` run the `signoff` command on each level's routed database (`signoff/shf_tile.toml`, `signoff/dibbler_shf.toml`, each including the specification's limits). Run the tile's first, because the top's check `levels` reads it. Items that are not met yet stand in `signoff/pending` with their figures.
+
+The project's own scripts cover what the command does not measure:
+
+| Check | Script | Target |
+|---|---|---|
+| Flat timing across the hierarchy, setup at SS and hold at SS and FF | `scripts/checks/flat_timing.tcl` | `make checks` |
+| SLVT share of cells | `scripts/checks/vt_share.py` | `make checks` |
+| Skew and insertion delay at the port registers | `scripts/checks/port_clock.tcl` | `make checks` |
+| Utilization, keep-out free of cells and of M1 to M7 shapes, pin edges, macro orientation, channels between tiles, routing layers, scan chains | `scripts/check_floorplan.py` | `make check-floorplan` (placed), `make check-layout` (final) |
+| Scan shift through every chain of the final netlists | `tests/scan/scan_flush.py` | `make scan-flush` |
+| Supplies and macro legality after placement | `flow/scripts/check_design.tcl` | in the flow |
+
+`make test-checks`, `make test-check-floorplan`, `make test-check-design` and `make test-scan-flush` show each failing on a bad input. The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
+
+`make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It has not been run from a clean checkout in one go. The stages that made the figures above took, on this machine of 15 cores and 47 GB: the tile about 100 minutes to GDS on four threads (88 of them in detailed routing, peak 11 GB), its ECO and final views 6 minutes and its sign-off 9 minutes; the top about 25 minutes to its clock tree, 4 minutes of global routing, 66 minutes of detailed routing on 12 threads (peak 27.5 GB, the peak of the whole build), 20 minutes of ECO, final report and GDS, and 30 minutes of sign-off on 12 cores; the own checks about 10 minutes. Do not run anything large beside the top's detailed routing: one run was killed by the kernel at 27.5 GB while an ECO ran beside it.
 
 ## Testing
 
