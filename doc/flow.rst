@@ -56,7 +56,7 @@ Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan 
 
 After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant and repair it by threshold voltage alone, since the flavors share one layout (``flow/scripts/eco.tcl``). The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin to SLVT, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
 
-Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later session that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 12, fixed so that runs repeat exactly.
+Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 4 threads and the top on 12, fixed so that runs repeat exactly.
 
 Tile
 ----
