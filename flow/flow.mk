@@ -133,7 +133,7 @@ tile-final-views:
 	mkdir -p $(TILE_VIEWS)
 	cp $(TILE_ECO_RESULTS)/shf_tile.lef $(TILE_ECO_RESULTS)/shf_tile_slow.lib \
 	  $(TILE_ECO_RESULTS)/shf_tile_fast.lib $(TILE_ECO_RESULTS)/shf_tile_typical.lib \
-	  $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/
+	  $(TILE_ECO_RESULTS)/shf_tile_slow_latency.txt $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/shf_tile.gds
 
 signoff-tile: tile-final
@@ -182,7 +182,7 @@ top-place: top-floorplan
 
 # The top's tree is balanced to the routed tile's views.
 top-cts: top-place $(TOP_TILE)
-	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(TILE_VIEWS)/shf_tile.lef $(TILE_VIEWS)/shf_tile_slow.lib $(TILE_VIEWS)/shf_tile_fast.lib $(TOP_CTS),\
+	$(call stage,top-cts,$(FLOW_STAMPS)/top-place $(TILE_VIEWS)/shf_tile.lef $(TILE_VIEWS)/shf_tile_slow.lib $(TILE_VIEWS)/shf_tile_fast.lib $(TILE_VIEWS)/shf_tile_slow_latency.txt $(TOP_CTS),\
 	  cmp $(TILE_EARLY_VIEWS)/shf_tile.lef $(TILE_VIEWS)/shf_tile.lef && \
 	  $(call orfs,dibbler_shf,top,do-cts))
 

@@ -45,11 +45,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # scan flops replace the plain ones after floorplan, and the chains are stitched after placement
+# the tiles' scan inputs are held too, because the chains reach them through lockup latches that the RTL lacks, and a tile ignores them while scan_en is low
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops, chains and their lockup latches into the tiles are added by the flow after synthesis"
 
 # synthesis maps each tile's select table as a table with registered outputs, ahead of the layout and group registers
 [[retimed]]

@@ -78,11 +78,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS_DIR)/wire_rc.tcl
 
 # Clock tree and repair after it
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Keep the gated branches at the depth of the free ones; the stock arguments
-# are repeated, since CTS_ARGS replaces them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export TILE_LATENCY_FILE = $(TILE_VIEWS)/shf_tile_slow_latency.txt
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -54,6 +54,43 @@ namespace eval gate_clock {
     return $found
   }
 
+  # Leaf buffers of the ungated tree, which drive registers and no buffer
+  proc leaves {root} {
+    set found {}
+    foreach net [sram_clock::tree_nets $root] {
+      set driver [sram_clock::driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set registers 0
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          incr buffers
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0 && $buffers == 0} {
+        lappend found [$driver getInst]
+      }
+    }
+    return $found
+  }
+
+  # Clock pins of every register on a root, behind gates or not
+  proc registers {root} {
+    set pins [sinks $root]
+    foreach gate [gates $root] {
+      lappend pins {*}[sinks [[$gate findITerm GCLK] getNet]]
+    }
+    return $pins
+  }
+
   # Worst slew at the pins of a gate's output net (ps, slowest corner)
   proc output_slew {gate} {
     set worst 0.0
@@ -93,28 +130,32 @@ namespace eval gate_clock {
     puts "gate_clock: resized $resized clock gates"
   }
 
-  # Move each gate's clock input to the tap of the ungated tree that brings the
-  # mean arrival of its registers within the tolerance of the mean of every
-  # register on the clock. The tree builder balances a gated branch against the
-  # free ones only coarsely, and a late branch costs hold at its registers and
-  # port skew where they are port registers.
+  # Move the clock input of each gate, and of each leaf buffer of the ungated
+  # tree, to the tap that brings the mean arrival of its registers within the
+  # tolerance of the mean of every register on the clock. The tree builder
+  # balances a gated branch against the free ones only coarsely, and left the
+  # free leaves 72 ps after the mean. A late branch costs hold at its
+  # registers and port skew where they are port registers.
   proc balance {root tolerance_ps} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set gate_list [gates $root]
-    set free_pins [sinks $root]
-    for {set pass 1} {$pass <= 3} {incr pass} {
-      set all_pins $free_pins
-      set gate_pins {}
-      foreach gate $gate_list {
-        set pins [sinks [[$gate findITerm GCLK] getNet]]
-        dict set gate_pins [$gate getName] $pins
-        lappend all_pins {*}$pins
-      }
-      set reference [mean_arrival $all_pins]
+    set branches {}
+    foreach gate [gates $root] {
+      lappend branches [list [$gate getName] [$gate findITerm CLK] [$gate findITerm GCLK] 0]
+    }
+    set leaf_list [leaves $root]
+    set leaf_nets [lmap leaf $leaf_list {[[$leaf findITerm Y] getNet] getName}]
+    foreach leaf $leaf_list {
+      lappend branches [list [$leaf getName] [$leaf findITerm A] [$leaf findITerm Y] 1]
+    }
+    puts "gate_clock: [llength $branches] branches, [llength $leaf_list] of them free leaves"
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set reference [mean_arrival [registers $root]]
+      set taps [sram_clock::tree_nets $root]
       set moved 0
-      foreach gate $gate_list {
-        set pins [dict get $gate_pins [$gate getName]]
+      foreach branch $branches {
+        lassign $branch name input output is_leaf
+        set pins [sinks [$output getNet]]
         if {![llength $pins]} {
           continue
         }
@@ -122,15 +163,20 @@ namespace eval gate_clock {
         if {abs($excess) <= $tolerance_ps} {
           continue
         }
-        set input [$gate findITerm CLK]
         set hung [$input getNet]
         set target [expr {[sram_clock::arrival [sram_clock::driver $hung]] - $excess}]
-        lassign [$gate getLocation] x y
+        lassign [[$input getInst] getLocation] x y
         set best $hung
         set best_error [expr {abs($excess)}]
-        # Taps far from the gate would stretch the tree's upper nets across the die.
-        foreach reach {60 120} {
-          foreach net [sram_clock::tree_nets $root] {
+        # Taps far from the branch would stretch the tree's upper nets across the die.
+        # Within 120 um, the scheduler's gate at the south center found no tap
+        # less than 66 ps late.
+        foreach reach {60 120 200} {
+          foreach net $taps {
+            # A leaf hangs on no leaf net, so that no two leaves can form a loop.
+            if {$is_leaf && [$net getName] in $leaf_nets} {
+              continue
+            }
             set net_driver [sram_clock::driver $net]
             if {$net_driver eq "NULL"} {
               continue
@@ -157,25 +203,91 @@ namespace eval gate_clock {
         }
       }
       estimate_parasitics -placement
-      puts [format "gate_clock: pass %d, mean arrival %.1f ps, moved %d gates" $pass $reference $moved]
+      puts [format "gate_clock: pass %d, mean arrival %.1f ps, moved %d branches" $pass $reference $moved]
       if {$moved == 0} {
         break
       }
     }
 
-    # Report every gate's branch against the mean
-    set all_pins $free_pins
-    foreach gate $gate_list {
-      lappend all_pins {*}[sinks [[$gate findITerm GCLK] getNet]]
-    }
+    # Report every branch against the mean
+    set all_pins [registers $root]
+    set free_pins [sinks $root]
     set reference [mean_arrival $all_pins]
     puts [format "gate_clock: %d registers, mean arrival %.1f ps, %d on free branches at %.1f ps" \
       [llength $all_pins] $reference [llength $free_pins] [mean_arrival $free_pins]]
-    foreach gate $gate_list {
-      set pins [sinks [[$gate findITerm GCLK] getNet]]
+    foreach branch $branches {
+      lassign $branch name input output is_leaf
+      set pins [sinks [$output getNet]]
       puts [format "gate_clock: %s %d registers at %.1f ps, %+.1f ps from the mean, tap %s" \
-        [$gate getName] [llength $pins] [mean_arrival $pins] [expr {[mean_arrival $pins] - $reference}] \
-        [[[$gate findITerm CLK] getNet] getName]]
+        $name [llength $pins] [mean_arrival $pins] [expr {[mean_arrival $pins] - $reference}] \
+        [[$input getNet] getName]]
+    }
+  }
+
+  # Hang each tile's clock buffer on the tap that brings the tile's registers,
+  # one tile latency behind its clock pin, to the mean of the top's registers.
+  # On the tree builder's macro tree the tiles' registers were clocked about
+  # 100 ps ahead of the converter's registers at FF, and the crossbar outputs
+  # missed hold by 48.6 ps there.
+  # buffers: tile name -> buffer
+  proc balance_tiles {root buffers latency_ps tolerance_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set target_pin [expr {[mean_arrival [registers $root]] - $latency_ps}]
+      set taps [sram_clock::tree_nets $root]
+      set moved 0
+      dict for {name buffer} $buffers {
+        set clock_pin [[$block findInst $name] findITerm clk]
+        set input [$buffer findITerm A]
+        set hung [$input getNet]
+        set now [sram_clock::arrival $clock_pin]
+        # Delay from the tap's driver to the tile pin, through the buffer and wires
+        set delay [expr {$now - [sram_clock::arrival [sram_clock::driver $hung]]}]
+        set target [expr {$target_pin - $delay}]
+        lassign [$buffer getLocation] x y
+        set best $hung
+        set best_error [expr {abs($now - $target_pin)}]
+        foreach reach {80 160 240} {
+          foreach net $taps {
+            set net_driver [sram_clock::driver $net]
+            if {$net_driver eq "NULL"} {
+              continue
+            }
+            lassign [[$net_driver getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach * $dbu} {
+              continue
+            }
+            set error [expr {abs([sram_clock::arrival $net_driver] - $target)}]
+            if {$error < $best_error - 5} {
+              set best $net
+              set best_error $error
+            }
+          }
+          if {$best_error < $tolerance_ps} {
+            break
+          }
+        }
+        if {$best ne $hung} {
+          $input disconnect
+          $input connect $best
+          incr moved
+        }
+      }
+      estimate_parasitics -placement
+      puts [format "gate_clock: tile pass %d, tile pins aimed at %.1f ps, moved %d tile taps" $pass $target_pin $moved]
+      if {$moved == 0} {
+        break
+      }
+    }
+
+    # Report each tile against the mean
+    set reference [mean_arrival [registers $root]]
+    dict for {name buffer} $buffers {
+      set pin_arrival [sram_clock::arrival [[$block findInst $name] findITerm clk]]
+      puts [format "gate_clock: %s pin %.1f ps, registers about %.1f ps, %+.1f ps from the mean, tap %s" \
+        $name $pin_arrival [expr {$pin_arrival + $latency_ps}] [expr {$pin_arrival + $latency_ps - $reference}] \
+        [[[$buffer findITerm A] getNet] getName]]
     }
   }
 }

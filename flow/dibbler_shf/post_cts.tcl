@@ -27,6 +27,8 @@ proc clock_leaves {root} {
   return $leaves
 }
 
+source $::env(TOP_FLOW_DIR)/sram_clock.tcl
+source $::env(TOP_FLOW_DIR)/gate_clock.tcl
 set block [ord::get_db_block]
 set ::sram_clock_buffers {}
 
@@ -72,7 +74,46 @@ dict for {name net_name} $::sram_clock_nets {
   puts "post_cts: $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its nearest flop"
 }
 
-# Supply pins of the lockup latches and SRAM clock buffers
+# Drive each tile from its own buffer beside its clock pin
+# The buffer hangs first on the tree net whose driver is nearest, and the
+# balance below moves it.
+set ::tile_clock_buffers {}
+set tile_index 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name net_name} $::tile_clock_nets {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set buffer_x [expr {$x - 6 * $dbu}]
+  set buffer_y [expr {$y - 2 * $dbu}]
+  set root [$block findNet $net_name]
+  set best $root
+  set best_distance -1
+  foreach net [sram_clock::tree_nets $root] {
+    set driver [sram_clock::driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] tile_clock_buffer_$tile_index]
+  dict set ::tile_clock_buffers $name $buffer
+  set tile_net [odb::dbNet_create $block tile_clock_$tile_index]
+  $tile_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $tile_net
+  $pin connect $tile_net
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  incr tile_index
+  puts "post_cts: $name clocked from [$best getName]"
+}
+
+# Supply pins of the lockup latches and the SRAM and tile clock buffers
 global_connect
 
 # Read the constraints again, so that port budgets count from the built tree
@@ -83,11 +124,17 @@ estimate_parasitics -placement
 # Size the clock gates for their branches, and hang each on the tap that
 # brings its registers to the mean arrival. Balanced by the tree builder, the
 # operand register's gated branch was clocked up to 131 ps after the mean.
-source $::env(TOP_FLOW_DIR)/sram_clock.tcl
-source $::env(TOP_FLOW_DIR)/gate_clock.tcl
 set clock_root [[$block findBTerm clk] getNet]
 gate_clock::size $clock_root 40
 gate_clock::balance $clock_root 20
+
+# Bring the tiles' registers to the mean of the top's, with the tile's own
+# latency as its final view gives it
+set channel [open $::env(TILE_LATENCY_FILE)]
+set tile_latency [string trim [read $channel]]
+close $channel
+puts "post_cts: tile clock latency $tile_latency ps"
+gate_clock::balance_tiles $clock_root $::tile_clock_buffers $tile_latency 15
 
 # Move each SRAM's clock buffer up the tree, so that the SRAM is clocked ahead
 # of the registers that launch its inputs. Hung on the nearest leaf, the SRAMs
@@ -99,10 +146,84 @@ gate_clock::balance $clock_root 20
 # back from setup slack of several hundred ps.
 sram_clock::advance $::sram_clock_buffers 80
 
+# Drive the SE pin of each clock gate that the tree builder cloned from the
+# nearest net of the scan_en tree
+# A clone joins its original's scan_en net far from that net's other pins, and
+# such an SE pin missed the slew limit at 0.98 ns once routed. A slew repair
+# of the whole design here left hold repair stuck at one scan input.
+set scan_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend scan_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match clone* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance -1
+  foreach net $scan_nets {
+    set driver [sram_clock::driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set pin [$inst findITerm SE]
+  if {$best ne "" && $best ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect $best
+    puts "post_cts: [$inst getName]/SE on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
+  }
+}
+estimate_parasitics -placement
+
 # Repair setup and hold
 # Every SRAM input needs about 50 ps of hold at both corners, which took more
 # than the default 20% of new buffers. The hold buffers (HB) are freed for it.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 60
+
+# Mend the hold misses that repair left with a delay cell at the endpoint
+# Repair stopped for 400 rounds at one scan input (-43 ps at FF) while it
+# added buffers elsewhere (RSZ-0064).
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+  # Read the path ends before any other timing query, which frees them.
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    lappend misses [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+  }
+  if {![llength $misses]} {
+    break
+  }
+  foreach miss $misses {
+    set name [lindex $miss 0]
+    # A delay cell costs up to 60 ps of setup at SS.
+    if {[get_property [get_pins $name] slack_max] < 100} {
+      continue
+    }
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $name] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: round %d, %d hold endpoints under the margin, worst %.1f ps" $round [llength $misses] [lindex $misses 0 1]]
+}
+puts "post_cts: $mended delay cells at hold endpoints"
 detailed_placement
 check_placement -verbose

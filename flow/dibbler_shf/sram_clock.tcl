@@ -29,8 +29,8 @@ namespace eval sram_clock {
           continue
         }
         set inst [$iterm getInst]
-        # The SRAMs' own buffers are no taps for one another.
-        if {[string match sram_clock_buffer_* [$inst getName]]} {
+        # The SRAMs' and tiles' own buffers are no taps for one another.
+        if {[string match *_clock_buffer_* [$inst getName]]} {
           continue
         }
         if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {

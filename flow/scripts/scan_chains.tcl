@@ -505,14 +505,16 @@ namespace eval scan_chains {
         set source [output_net $flop]
       }
 
-      # Tile chains: a lockup latch on the last top flop's clock, then the tile
+      # Tile chains: a lockup latch on the ungated clock, then the tile
+      # On the last top flop's gated clock, the tree builder cloned the clock
+      # gate for the latch at the tile's pin, and the clone missed setup at its
+      # enable and slew at its SE pin. Every gate is open in shift.
       if {$chain < $tile_chain_count} {
         set tile [dict get $tiles [expr {$chain / $tile_chains}]]
         set tile_pin [$tile findITerm "scan_in\[[expr {$chain % $tile_chains}]\]"]
-        set last [lindex $flops end]
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
         [$latch findITerm D] connect $source
-        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
         set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
         [$latch findITerm Q] connect $latch_net
         $tile_pin disconnect

@@ -49,7 +49,9 @@ export FLOW_MAX_FANOUT = 32
 # Repair slew and load with a margin
 # Routed wires left 301 pins over the 0.32 ns slew limit (worst 0.40 ns)
 # after repair on estimated wires, mostly on the weak scan flops' outputs.
-export SLEW_MARGIN = 20
+# At a margin of 20 one BUFx5_SL net of 20 loads still read 0.3228 ns at FF
+# once routed (run 020), 26% over its estimate: the margin is 30.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
