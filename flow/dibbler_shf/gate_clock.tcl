@@ -281,6 +281,53 @@ namespace eval gate_clock {
       }
     }
 
+    # Try the best taps by estimate for a tile still off the mean, and keep
+    # the one that measures closest
+    # The estimate leaves out the wire from a new tap to the buffer, and tile
+    # 7 ended 89 ps after the mean on it.
+    set target_pin [expr {[mean_arrival [registers $root]] - $latency_ps}]
+    set taps [sram_clock::tree_nets $root]
+    dict for {name buffer} $buffers {
+      set clock_pin [[$block findInst $name] findITerm clk]
+      set input [$buffer findITerm A]
+      set hung [$input getNet]
+      set now [sram_clock::arrival $clock_pin]
+      if {abs($now - $target_pin) <= $tolerance_ps} {
+        continue
+      }
+      set delay [expr {$now - [sram_clock::arrival [sram_clock::driver $hung]]}]
+      lassign [$buffer getLocation] x y
+      set ranked {}
+      foreach net $taps {
+        set net_driver [sram_clock::driver $net]
+        if {$net_driver eq "NULL" || $net eq $hung} {
+          continue
+        }
+        lassign [[$net_driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > 240 * $dbu} {
+          continue
+        }
+        lappend ranked [list [expr {abs([sram_clock::arrival $net_driver] + $delay - $target_pin)}] $net]
+      }
+      set best $hung
+      set best_error [expr {abs($now - $target_pin)}]
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+        set net [lindex $entry 1]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([sram_clock::arrival $clock_pin] - $target_pin)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      $input disconnect
+      $input connect $best
+      estimate_parasitics -placement
+      puts [format "gate_clock: %s tried %d taps, %.1f ps from its aim" $name [llength [lrange $ranked 0 7]] $best_error]
+    }
+
     # Report each tile against the mean
     set reference [mean_arrival [registers $root]]
     dict for {name buffer} $buffers {
