@@ -238,9 +238,28 @@ The top's 18 chains are stitched by location after global placement (``flow/dibb
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' clock pins off their net, because the tree builder would put them on the tiles' macro tree. The tiles and the clock gates are balanced on that tree to the insertion delay of the tiles' views. After the tree, ``flow/dibbler_shf/post_cts.tcl`` gives each SRAM a BUFx12 beside its clock pin. ``flow/dibbler_shf/sram_clock.tcl`` then chooses the net of the ungated register tree that feeds that buffer by clock arrival. It finds the registers that launch the SRAM's inputs, measures the delay from a tap to the SRAM pin, and takes the tree net within 80 um (160 um where none is near enough) whose arrival clocks the SRAM 80 ps ahead of those registers at the slow corner. It repeats the choice from fresh arrivals up to three times, because each move changes the load on the tree. The SRAM's inputs need 50 ps of hold, and its outputs give the time back, since their clock-to-output is 218 ps. Hung on the nearest leaf, the SRAMs were clocked about 130 ps after their registers, and 31,724 hold buffers stood along their pin edges. The repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree.
+The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' and the tiles' clock pins off their net, because the tree builder would put them all on one macro tree and clock them far from the registers that they talk to. The tree builder then builds a register tree for the free registers and a macro tree that holds only the clock gates. Note that it clones a clock gate whose registers lie in two groups (``clone_1_*``), and that a lockup latch on a gated net was enough to make it clone the gate for the latch alone. The lockup latches in front of the tiles therefore hang on the ungated clock (``flow/scripts/scan_chains.tcl``), and ``flow/dibbler_shf/post_cts.tcl`` moves the SE pin of any clone to the nearest net of the ``scan_en`` tree.
 
-The tree builder runs with ``-balance_levels``, which pads the free branches to the depth of the gated ones. It still clocked the operand register's gated branch up to 131 ps after the mean (run 018). ``flow/dibbler_shf/gate_clock.tcl`` therefore upsizes a clock gate whose output net is slower than 40 ps, and then moves each gate's clock input, as ``sram_clock.tcl`` moves an SRAM's buffer, to the tap of the ungated tree (within 60 um, or 120 um where none is near enough) that brings the mean arrival of the gate's registers within 20 ps of the mean of all the core clock's registers. It repeats the choice from fresh arrivals up to three times. The SRAM taps are chosen after it, from the arrivals that it leaves. Each tile's select registers and their gate are placed after global placement at the center of their own tile's south edge (``flow/dibbler_shf/global_place.tcl``), and the select stage is synthesized as a module of its own (``SYNTH_KEEP_MODULES``), so that each tile keeps its own registers.
+After the tree, ``post_cts.tcl`` gives each SRAM and each tile a BUFx12 beside its clock pin and balances the branches in three steps, each of which repeats its choice from fresh arrivals, because every move changes the load on the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - What it moves and to what target
+   * - gates and free leaves
+     - ``flow/dibbler_shf/gate_clock.tcl`` upsizes a clock gate whose output net is slower than 40 ps. It then moves the clock input of each gate, and of each leaf buffer of the register tree, to the tap of the ungated tree (within 60 um, then 120 and 200 um) that brings the mean arrival of its registers within 20 ps of the mean of every register on the core clock, in up to four rounds. A leaf never hangs on another leaf's net, so no loop can form.
+   * - tiles
+     - Each tile's buffer moves to the tap (within 80, 160 or 240 um) that brings the tile's registers within 15 ps of the same mean. The tile's registers lie one tile latency behind its clock pin. The routed tile's view writes that latency at the slow corner (``shf_tile_slow_latency.txt``, 220.9 ps in run 022), because the timing view hides it inside its arcs.
+   * - SRAMs
+     - ``flow/dibbler_shf/sram_clock.tcl`` finds the registers that launch each SRAM's inputs and takes the tap within 80 um (160 um where none is near enough) whose arrival clocks the SRAM 80 ps ahead of them at the slow corner. The SRAM's inputs need 50 ps of hold, and its outputs give the time back, since their clock-to-output is 218 ps.
+
+The numbers behind these steps came from the runs. The tree builder alone clocked the operand register's gated branch up to 131 ps after the mean (run 018) and left the free leaves 72 ps after it (run 021). On the macro tree the tiles' registers were clocked about 100 ps ahead of the converter's registers at FF, so that the crossbar outputs missed hold by 48.6 ps. Hung on the nearest leaf, the SRAMs were clocked about 130 ps after their registers, and 31,724 hold buffers stood along their pin edges.
+
+The repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
+
+Each tile's select registers and their gate are placed after global placement at the center of their own tile's south edge (``flow/dibbler_shf/global_place.tcl``), and the select stage is synthesized as a module of its own (``SYNTH_KEEP_MODULES``), so that each tile keeps its own registers.
 
 Placement
 ~~~~~~~~~
@@ -457,14 +476,15 @@ The tiles, not the SRAM blocks, hold the worst drop, because at full activity a 
 Bump map
 ~~~~~~~~
 
-``scripts/bump_map.py`` reads a floorplanned or routed top database and finds, for each of the 60 bumps, the M9 straps of its net inside the 16 um square centered on it. It fails if any bump lands on no strap.
+``scripts/bump_map.py`` reads a floorplanned or routed top database and finds, for each of the 60 bumps, the M9 straps of its net inside the 16 um square centered on it, and follows the special wires of VDD and VSS from there down to M7. It fails if any bump lands on no strap, if a landing has no via to M8 with a cut inside the square, or if a bump reaches no M7 strap through such vias.
 
 .. code-block:: text
 
    openroad -python -exit scripts/bump_map.py -- 3_place.odb \
-     --csv build/views/bump_map.csv --toml bump_sources.toml --vsrc bumps
+     --csv build/views/bump_map.csv --toml bump_sources.toml --vsrc bumps \
+     --stack build/views/bump_stack.csv
 
-``bump_map.csv`` holds one row for each landing (bump, column, row, center, net, the strap's x extent and the landed y extent). The TOML fragment holds sign-off's feed points, one every 2 um along each landed strap, which go under ``[power]`` in ``signoff/dibbler_shf.toml``. With ``--vsrc`` the script also writes one file for each net with a 16 um square at each of its bumps, for ``analyze_power_grid -vsrc``.
+``bump_map.csv`` holds one row for each landing (bump, column, row, center, net, the strap's x extent and the landed y extent). The TOML fragment holds sign-off's feed points, one every 2 um along each landed strap, which go under ``[power]`` in ``signoff/dibbler_shf.toml``. With ``--vsrc`` the script also writes one file for each net with a 16 um square at each of its bumps, for ``analyze_power_grid -vsrc``. With ``--stack`` it writes ``bump_stack.csv``, with one row for each pair of straps that a bump joins through vias inside its square: the via layer (V8 or V7), the number of arrays and of their cuts that lie inside the square, and the x and y extents of the upper strap (M9 or M8) and the lower one (M8 or M7).
 
 Drop analysis
 ~~~~~~~~~~~~~

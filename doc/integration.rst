@@ -1,16 +1,31 @@
 Integration notes
 =================
 
-These notes are for the compute unit's integrator. The port behaviour is in :doc:`interface`, and the structure in :doc:`specification`.
+These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification.
 
 Operand collector
 -----------------
 
-The collector must accept an operand register in every cycle in which ``opd_valid`` is high, because the block never holds one back. The block sends no more operand registers than it holds credits, and it holds 16 after reset. The collector therefore needs 16 entries, and must return one credit on ``opd_credit`` for each entry that it frees.
+The collector must accept an operand register in every cycle in which ``opd_valid`` is high, because the block never holds one back. The block never has more operand registers outstanding than it holds credits.
 
-Full rate (one BF16 operand register per cycle) needs the credit loop to close within 16 cycles. The loop is 7 cycles with a collector that returns a credit in the cycle after it takes the operand register. So a collector can hold an operand register for up to 10 cycles before freeing its entry without slowing the block, less one cycle for each spare pipeline stage that the block spends.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-The collector's queue and credit return must be reset with ``rst_n`` and be empty when it rises, because the block starts again with 16 credits.
+   * - Figure
+     - Value
+   * - credits held by the block after a core reset
+     - 16
+   * - collector entries needed
+     - 16
+   * - credit loop with a collector that frees an entry in the cycle after it takes the operand register
+     - 7 cycles
+   * - longest time the collector can hold an operand register at full rate
+     - 10 cycles
+
+The collector must return one credit on ``opd_credit`` for each entry that it frees, and never more than 16 in all. Full rate (one BF16 operand register per cycle) needs each credit back within 16 cycles of its reservation, which leaves the collector 10 cycles. Each spare pipeline stage that the block spends takes one cycle from that, and none is built.
+
+The collector's queue and credit return must be reset with ``rst_n`` and be empty when it rises, because the block then starts again with 16 credits. ``opd_credit`` is ignored while the core is in reset.
 
 Register-file read ports
 ------------------------
@@ -30,17 +45,217 @@ The register file must return ``rfN_rvalid`` and the data exactly two cycles aft
    * - east quarter
      - bits 16 to 31 of each lane, in the same order
 
-Ring and clocks
----------------
+Clocks
+------
 
-The ring, both clocks, both resets and the scan ports are on the west edge. No pin lies between y = 170 and 210 um, beside the monitor keep-out. ``ring_clk`` and ``clk`` are asynchronous. Resets can be asserted and released at any time, and their minimum lengths are in :doc:`interface`.
+Both clocks enter on the west edge, together with the resets, the ring and the scan ports. These pins lie on M4 between y = 20 and 165 um, and no pin lies between y = 170 and 210 um, beside the monitor keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Clocks
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the core logic, the 16 SRAMs, the eight tiles, scan chains 0 to 16
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+     - the ring node, the format profiles, the mirrors of the BIST status and wait counters, scan chain 17
+
+``ring_clk`` is asynchronous to ``clk``. Profile writes, BIST starts and counter clears cross to the core, and the status and counters return, under request and acknowledge handshakes through two-flop synchronizers. The block's constraints bound each crossing to one core period without a hold check. The handshake from the ring relies on the core answering a request within four ``clk`` cycles, well inside one ``ring_clk`` cycle, so ``clk`` must run several times faster than ``ring_clk`` in functional operation, as it does at 1.0 GHz against 100 MHz.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 56 18
+
+   * - Reset
+     - Domain
+     - What it resets
+     - Minimum
+   * - ``rst_n``
+     - ``clk``
+     - command queue, scheduler, staging state, output pipeline, credits (back to 16), wait counters and BIST status, and read data still due is ignored
+     - 16 ``clk`` cycles
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - format profiles (back to 0x0002) and the ring node, and the core drops ``cmd_ready`` within 4 ``clk`` cycles
+     - 4 ``ring_clk`` cycles
+
+Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous and bound each to one period of its own clock.
+
+While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
+
+Ring and memory BIST
+--------------------
+
+The ring passes through the block from ``ring_in_valid`` and ``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data``, on ``ring_clk`` with budgets of 4.5 ns in and out, and every packet leaves one ``ring_clk`` cycle after it arrives. A request whose ``hop`` field is 0 is for this block, which sends its response on in the request's place. The packet format and the other registers are given in the Dibbler-SHF interface, sections Ring and Ring registers.
+
+The memory BIST is started and read through two ring registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 54
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x04
+     - ``BIST_CONTROL``
+     - write
+     - bit 0 set starts the BIST, reads 0
+   * - 0x05
+     - ``BIST_STATUS``
+     - read only
+     - bits 2 to 0: 0 idle, 1 waiting, 2 running, 3 passed, 4 failed (0 after reset)
+
+The packets for a block at ``hop`` 0 are these (for a block further along the ring, set ``hop`` in bits 29 to 24 of the request):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Request
+     - Response
+   * - start, write 0x0001 to ``BIST_CONTROL``
+     - 0x40040001
+     - 0xC0040001
+   * - read ``BIST_STATUS``
+     - 0x00050000
+     - 0x8005000s, with the status in s
+
+After a start the status becomes waiting, and ``cmd_ready`` falls at most 1 us after the write's response. Commands taken before it falls complete normally, so the BIST waits until the register file has granted and returned their groups and the collector has returned enough credits for their operand registers to leave. Once the block is idle, the status becomes running and a March C- test runs on all 16 SRAM macros at once, in at most 2,000 core cycles. The status then becomes passed or failed, and ``cmd_ready`` rises again. The march overwrites the staging banks, which hold nothing that a command needs at that point.
+
+Reads of ``BIST_STATUS`` lag the core by up to 2 us, so poll it until it reads 3 or 4. A start while the BIST is waiting or running is ignored, and a start after a result runs the test again. A core reset ends the BIST and returns the status to idle. After a ring reset alone, ``BIST_STATUS`` reads 0 until the next copy from the core, within 2 us. A start written while either reset is asserted is lost.
+
+Scan
+----
+
+Scan is full, with ASAP7's SDFH flip-flops, in 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. A chain never mixes clock domains. The chains are stitched by location in the flow (Physical flow, section Scan chains), and ``make scan-flush`` shifts a random stream through all 18 of them and through both chains of the tile (runs 020 and 021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52 18
+
+   * - Chain
+     - Clock
+     - Elements from ``scan_in`` to ``scan_out``
+     - Length
+   * - 2t + k, 0 to 15
+     - ``clk``
+     - about 253 top flops near tile t, a ``DLLx1`` lockup latch, then chain k of tile t (449 flops)
+     - 701 to 702
+   * - 16
+     - ``clk``
+     - core flops of the top only, the westernmost ones
+     - 706
+   * - 17
+     - ``ring_clk``
+     - ``ring_clk`` flops only
+     - 141
+
+The lockup latch in front of each tile chain hangs on the ungated core clock. It holds the last top flop's bit for half a cycle, so that the tile's flops, which are clocked later, do not take it early in shift. Every ``scan_out`` is gated by ``scan_mode`` and is held at 0 while ``scan_mode`` is 0.
+
+To shift, set up the block as follows:
+
+- Hold ``scan_mode`` and ``scan_en`` at 1 for the whole shift, and run both clocks at 100 MHz. In this mode every port has a budget of 4.5 ns in and out.
+- Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. In ``scan_mode`` the reset synchronizers are bypassed, so a reset pin reaches its registers directly.
+- Take each chain's order and polarity from the final netlist, as ``make scan-flush`` does. SDFH has only a QN output, so each flop inverts the bit that it passes on, and a chain with an odd number of flops delivers its stream inverted.
+
+During shift every clock gate is open, because ``scan_en`` is the test enable of each one. The outputs driven from registers (``cmd_ready``, the read requests and addresses, the ``opd_`` outputs and the ``ring_out_`` outputs) change with the shift data, so the register file, the collector and the ring must not act on them. The SRAM enables are not gated by ``scan_en``, so the staging banks can be written during shift. Apply both resets before functional operation.
+
+Monitor keep-out
+----------------
+
+The compute unit's droop and thermal monitor sits in the square from (8, 175) to (38, 205) um from the block's origin. The block holds no cell, wire or strap on M1 to M7 in it, because a placement blockage and routing obstructions on those layers cover it, and ``make check-floorplan-top`` checks that it stays free. The block's M8 and M9 supply straps cross the square. The top's M7 straps that would cross it are cut there, and an M7 pair in the channel between the square and tile 0 carries the supply past it.
 
 Power
 -----
 
-The block takes its supply from the bump array above it at a 50 um pitch, centered at (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. Each bump lands on the block's M9 straps of its own net inside a 16 um square centered on it. The bump-to-grid map lists each bump with its net and the M9 straps it lands on.
+The block takes its supply only from the bump array above it. The bumps lie at a 50 um pitch in 10 columns by 6 rows, centered at (25 + 50i, 25 + 50j) um from the block's origin, with i from 0 to 9 and j from 0 to 5. Each bump lands on the M9 straps of its own net inside a 16 um square pad centered on it.
 
-The monitor keep-out from (8, 175) to (38, 205) um holds no cell, wire or strap on M1 to M7. M8 and M9 straps cross it.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Net
+     - Bumps
+     - Positions
+   * - ``VDD``
+     - 30
+     - i + j even
+   * - ``VSS``
+     - 30
+     - i + j odd
+
+The tile's supply pins and the top's straps are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Level
+     - Layer
+     - Shapes of each net
+   * - tile abstract
+     - M6
+     - 20 pins of 0.288 um across the tile's full width at a 5.4 um pitch, ``VSS`` from y = 3.696 um and ``VDD`` from y = 4.08 um of the tile's origin, with routing obstructions on M1 to M6 and none above
+   * - top
+     - M9
+     - vertical straps of 2.0 um at a 6.0 um pitch, 1 um from those of the other net, ``VSS`` from x = 1.08 um and ``VDD`` from x = 4.08 um, where the bumps land
+   * - top
+     - M8
+     - horizontal straps of 2.0 um at a 6.0 um pitch, ``VSS`` from y = 1.08 um and ``VDD`` from y = 4.08 um
+   * - top
+     - M7
+     - vertical straps of 0.544 um at a 10.8 um pitch, which land on the tiles' M6 pins
+
+The M8 and M9 straps carry only power and cross the SRAM blocks and the keep-out as everywhere else. The static drop from the bumps is 1.12% (7.8 mV) against the top's budget of 1.9% (run 021).
+
+The bump-to-grid map gives, for each bump, its landings on M9 and the via arrays and straps below them down to M7, counted inside the pad. It is a generated view and is not kept in the repository. Write it from the top's database with:
+
+.. code-block:: text
+
+   openroad -python -exit scripts/bump_map.py -- \
+     build/flow/top/results/asap7/dibbler_shf/base/2_floorplan.odb \
+     --csv build/views/bump_map.csv --toml build/views/bump_sources.toml \
+     --stack build/views/bump_stack.csv
+
+``bump_map.csv`` holds the landings and ``bump_stack.csv`` the vias and straps below them (Physical flow, section Bump map). The script fails if a bump lands on no strap or a landing has no via below it. On the top's floorplan it gives these counts for each bump:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - For each bump
+     - ``VDD``
+     - ``VSS``
+   * - M9 straps landed
+     - 3
+     - 3
+   * - V8 arrays, cuts inside the pad
+     - 9, 1,848 to 2,754
+     - 6 to 9, 1,258 to 2,754
+   * - M8 straps reached
+     - 3
+     - 2 to 3
+   * - V7 arrays, cuts inside the pad
+     - 3 to 9, 448 to 1,386
+     - 2 to 9, 364 to 1,638
+   * - M7 straps reached
+     - 1 to 3
+     - 1 to 3
+
+A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). An array at the pad's edge counts only its cuts inside the pad, and one with no cut inside is not counted. The outer M9 straps can lie only partly under a pad, by as little as 0.08 um of their 2 um width.
 
 Hand-off views
 --------------

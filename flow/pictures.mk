@@ -32,3 +32,11 @@ pictures-top:
 	  -rd "keepout=$(PICTURE_KEEP_OUT),monitor keep-out" -rd "title=dibbler_shf routed, eco/6_final.gds"
 	$(PICTURE_TOP) -rd out=$(PICTURE_DIR)/top_small.png -rd width=480 -rd legend=0 \
 	  -rd "keepout=$(PICTURE_KEEP_OUT),keep-out"
+
+# Static drop map of the top from its last sign-off run, VDD left and VSS right
+DROP_IR_DIR ?= build/signoff/dibbler_shf/ir
+.PHONY: drop-map
+drop-map:
+	@test -s $(DROP_IR_DIR)/VDD.voltage.csv || { echo "drop-map: no $(DROP_IR_DIR)/VDD.voltage.csv (make signoff-top)"; exit 1; }
+	python3 scripts/drop_map.py $(DROP_IR_DIR)/VDD.voltage.csv $(DROP_IR_DIR)/VSS.voltage.csv \
+	  --out $(PICTURE_DIR)/top_drop.png --width 512 --height 320 --scale 1
