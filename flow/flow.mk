@@ -186,9 +186,11 @@ top-cts: top-place $(TOP_TILE)
 	  cmp $(TILE_EARLY_VIEWS)/shf_tile.lef $(TILE_VIEWS)/shf_tile.lef && \
 	  $(call orfs,dibbler_shf,top,do-cts))
 
+# The routing stage sets the clock's layers before global routing.
+TOP_ROUTE := flow/dibbler_shf/pre_route.tcl
 top-route: top-cts
-	$(call stage,top-route,$(FLOW_STAMPS)/top-cts,\
-	  $(call orfs,dibbler_shf,top,do-route))
+	$(call stage,top-route,$(FLOW_STAMPS)/top-cts $(TOP_ROUTE),\
+	  $(call orfs,dibbler_shf,top,do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOP_ROUTE)))
 
 TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
 top-eco: top-route

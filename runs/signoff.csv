@@ -16,15 +16,15 @@ dibbler_shf,timed_endpoints,37543
 dibbler_shf,wire_length_um,1.14006e+06
 shf_tile,bench_cycles_per_fragment,4
 shf_tile,bench_latency_cycles,7
-shf_tile,cell_area_um2,3079.76
+shf_tile,cell_area_um2,3094.75
 shf_tile,core_area_um2,5877.26
 shf_tile,die_area_um2,6055.02
 shf_tile,excepted_endpoints,0
 shf_tile,exceptions,4
-shf_tile,hold_slack_ns,0.00332
+shf_tile,hold_slack_ns,0.005123
 shf_tile,period_ns,1
-shf_tile,power_mw,5.33955
-shf_tile,setup_slack_ns,0.105727
+shf_tile,power_mw,5.35033
+shf_tile,setup_slack_ns,0.101335
 shf_tile,synth_cells,30817
 shf_tile,timed_endpoints,4114
-shf_tile,wire_length_um,249883
+shf_tile,wire_length_um,249514
