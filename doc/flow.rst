@@ -54,7 +54,7 @@ The port budgets count from the mean clock arrival at the registers (``at_mean_a
 
 Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
 
-After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. With ``ECO_CELLS=1``, ``flow/scripts/eco_hold.tcl`` first adds delay cells where hold is under the margin and resizes or buffers nets over the slew limit, on the wires extracted after routing, and routes the nets of the changed cells again (incremental global route, the changed nets' wires removed, detailed routing). Both levels then repair by threshold voltage, since the flavors share one layout (``flow/scripts/eco.tcl``). The cell step is off by default, because on the tile the router rerouted far more than the changed nets and about 60 pins then missed slew (run 020). The top repairs hold with a 20 ps margin on the global route's wires instead. The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin to SLVT, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
+After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. With ``ECO_CELLS=1``, ``flow/scripts/eco_hold.tcl`` first adds delay cells where hold is under the margin and resizes or buffers nets over the slew limit, on the wires extracted after routing, and routes the nets of the changed cells again (incremental global route, the changed nets' wires removed, detailed routing). Both levels then repair by threshold voltage, since the flavors share one layout (``flow/scripts/eco.tcl``). The cell step is off by default (``ECO_CELLS``, and ``TOP_ECO_CELLS`` for the top alone, which the top's stamp records), because on the tile the router rerouted far more than the changed nets and about 60 pins then missed slew (run 020). The top repairs hold with a 20 ps margin after its tree instead. The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin to SLVT, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
 
 Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly.
 
@@ -216,7 +216,7 @@ The top's flops are swapped to SDFH after the floorplan, as in the tile.
 Scan chains
 ~~~~~~~~~~~
 
-The top's 18 chains are stitched by location after global placement (``flow/dibbler_shf/global_place.tcl``). Each flop is assigned to the clock port behind its clock pin. Chain 17 holds the ``ring_clk`` flops. The core flops are sorted by x: the westernmost share, beside the scan ports, goes to chain 16, and the rest is split in order among chains 0 to 15, so that chain 2t + k lies near tile t and enters that tile's chain k. A ``DLLx1`` lockup latch, clocked by the last top flop's clock, stands between the top's part of a chain and the tile's part, and the tile's ``scan_out`` reaches the port through the gate in the RTL. The ports of chains 16 and 17 are tied off in the RTL, so the stitch ends those chains in an ``AND2`` with ``scan_mode`` and a ``BUFx4`` of its own. Each chain is ordered by nearest neighbour from its port, and every synchronizer's second stage follows its first.
+The top's 18 chains are stitched by location after global placement (``flow/dibbler_shf/global_place.tcl``). Each flop is assigned to the clock port behind its clock pin. Chain 17 holds the ``ring_clk`` flops. The core flops are sorted by x: the westernmost share, beside the scan ports, goes to chain 16, and the rest is split in order among chains 0 to 15, so that chain 2t + k lies near tile t and enters that tile's chain k. A ``DLLx1`` lockup latch on the ungated core clock stands between the top's part of a chain and the tile's part, and the tile's ``scan_out`` reaches the port through the gate in the RTL. The ports of chains 16 and 17 are tied off in the RTL, so the stitch ends those chains in an ``AND2`` with ``scan_mode`` and a ``BUFx4`` of its own. Each chain is ordered by nearest neighbour from its port, and every synchronizer's second stage follows its first.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,11 @@ After the tree, ``post_cts.tcl`` gives each SRAM and each tile a BUFx12 beside i
 
 The numbers behind these steps came from the runs. The tree builder alone clocked the operand register's gated branch up to 131 ps after the mean (run 018) and left the free leaves 72 ps after it (run 021). On the macro tree the tiles' registers were clocked about 100 ps ahead of the converter's registers at FF, so that the crossbar outputs missed hold by 48.6 ps. Hung on the nearest leaf, the SRAMs were clocked about 130 ps after their registers, and 31,724 hold buffers stood along their pin edges.
 
-The repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
+A slew repair of the whole top follows, with ``scan_mode`` released from its case analysis for it. The tree builder moves clock gates, so that their enable and SE nets can run 260 um, and repair skips a net under case analysis, so ``scan_mode``, which the flow's mode holds at 0, drove 29 loads across the die at 2.3 ns of slew (run 023).
+
+The timing repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. It can stop for hundreds of rounds at one endpoint (RSZ-0064) while it adds buffers elsewhere, so ``post_cts.tcl`` then puts an HB4 delay cell in front of each endpoint still under the hold margin whose setup slack exceeds 100 ps, in up to four rounds.
+
+The routing stage (``flow/dibbler_shf/pre_route.tcl``) routes the clock nets on M4 to M7. Left to the router, they lay mostly on M2 to M4, at up to 46 ohm/um against the 19 ohm/um of M5 on which the tree is estimated and balanced, so that a converter leaf took 119 ps at FF and its registers missed hold by 42.7 ps (run 023). The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
 
 Each tile's select registers and their gate are placed after global placement at the center of their own tile's south edge (``flow/dibbler_shf/global_place.tcl``), and the select stage is synthesized as a module of its own (``SYNTH_KEEP_MODULES``), so that each tile keeps its own registers.
 

@@ -20,11 +20,12 @@ orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 # Run a stage only when the content of its inputs has changed
 # Stages call ORFS's do- targets, which skip its own checks of file dates: a
 # new tile view would otherwise send the top back to synthesis.
-# Arguments: stamp name, input files, commands. The stamp holds a hash of the
-# inputs, the previous stage's stamp among them.
+# Arguments: stamp name, input files, commands and, optionally, settings that
+# the stage depends on. The stamp holds a hash of the inputs, the previous
+# stage's stamp among them.
 define stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+	@hash=$$( { cat $(2); $(if $(4),echo "$(4)";) } | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -114,6 +115,7 @@ eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 # pins over the slew limit once the rerouted wires were extracted, against 6
 # without them (run 020), so the top repairs hold on the global route instead.
 ECO_CELLS ?= 0
+TOP_ECO_CELLS ?= $(ECO_CELLS)
 TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
 tile-eco: tile-route
 	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route $(ECO_INPUTS),\
@@ -195,7 +197,8 @@ top-route: top-cts
 TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
 top-eco: top-route
 	$(call stage,top-eco,$(FLOW_STAMPS)/top-route $(ECO_INPUTS),\
-	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(ECO_CELLS)))
+	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_ECO_CELLS)),\
+	  ECO_CELLS=$(TOP_ECO_CELLS))
 
 top-final: top-eco
 	$(call stage,top-final,$(FLOW_STAMPS)/top-eco $(TOP_FINAL),\

@@ -192,6 +192,14 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Repair slew and fanout after the tree, scan_mode's net included
+# The tree builder moves clock gates, whose enable and SE nets then run up to
+# 260 um, and repair skips a net under case analysis, so scan_mode (held at 0
+# in the flow's mode) drove 29 loads across the die at 2.3 ns of slew.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repair setup and hold
 # Every SRAM input needs about 50 ps of hold at both corners, which took more
 # than the default 20% of new buffers. The hold buffers (HB) are freed for it.
