@@ -277,43 +277,43 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``shf_tile/shf_tile.gds``
      - merged into the top's GDS as the cell ``shf_tile``
-     - to be recorded
+     - run 022
    * - abstract
      - tile
      - none
      - ``shf_tile/shf_tile.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - to be recorded
+     - run 022
    * - timing model
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - to be recorded
+     - run 022
    * - timing netlist
      - tile
      - none
      - ``shf_tile/shf_tile.v``
      - ``read_verilog`` and ``link_design shf_tile``, for flat timing with the SPEF
-     - to be recorded
+     - run 022
    * - physical netlist
      - tile
      - none
      - ``shf_tile/shf_tile_physical.v``
      - netlist for LVS and supply checks, read with the cell LEFs
-     - to be recorded
+     - run 022
    * - parasitics
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - to be recorded
+     - run 022
    * - constraints
      - tile
      - func, shift
      - ``shf_tile/shf_tile_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the tile's own timing in that mode
-     - to be recorded
+     - run 022
    * - layout
      - top
      - none

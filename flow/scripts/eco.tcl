@@ -74,7 +74,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      # Flops keep their flavor, but a lockup latch may start a path into a tile.
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && ![string match DLL* [[$inst getMaster] getName]]} {
         continue
       }
       incr swapped [swap $inst SL]
