@@ -257,6 +257,135 @@ The bump-to-grid map gives, for each bump, its landings on M9 and the via arrays
 
 A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). An array at the pad's edge counts only its cuts inside the pad, and one with no cut inside is not counted. The outer M9 straps can lie only partly under a pad, by as little as 0.08 um of their 2 um width.
 
+Timing at peak load
+-------------------
+
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off. The top's are from run 023 (commit 2915a4c), where it does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 8 13 62
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, hold
+     - Worst setup path; worst hold path
+   * - tile
+     - func
+     - SS
+     - +101.3, +12.1 ps
+     - ``element_q[51][0]`` to ``output_q[0][92]``; ``stage_select[342]`` to ``select_q[1][150]``
+   * - tile
+     - func
+     - TT
+     - +309.5, +12.3 ps
+     - ``stage_data[185]`` to ``element_q[46][1]``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
+   * - tile
+     - func
+     - FF
+     - +324.2, +5.1 ps
+     - ``stage_data[172]`` to ``element_q[43][0]``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
+   * - tile
+     - shift
+     - SS, TT, FF
+     - over +5.19 ns, as func
+     - ``stage_valid`` to the input clock gate's enable; hold as func
+   * - top
+     - func
+     - SS
+     - -5.5, +0.8 ps
+     - ``scan_lockup_14`` to tile 7's ``scan_in[0]`` (a half-cycle scan path that the tile's view times in func); ``u_mbist.step_q[4]`` to ``step_q[5]/SI``
+   * - top
+     - func
+     - TT
+     - +137.2, -32.9 ps
+     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; tile 4's ``xbar_data[240]`` to ``u_convert.high_q[960]`` (113 endpoints miss)
+   * - top
+     - func
+     - FF
+     - +211.8, -61.3 ps
+     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; tile 4's ``xbar_data[12]`` to ``u_convert.high_q[48]`` (594 endpoints miss)
+   * - top
+     - shift
+     - SS, TT, FF
+     - over +4.49 ns; hold as func
+     - ``scan_lockup_14`` to tile 7's ``scan_in[0]``
+
+The port budgets are met at every interface of the top in func at every corner: the worst output is ``opd_tag[1]`` with +68.0 ps at SS against its 550 ps budget, and the worst input ``cmd_valid`` into ``cmd_ready`` with +137.2 ps at TT. At SS the setup miss above is the only one. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
+
+Flat timing on both levels' final netlists and extracted wires (run 023) gives setup -50.1 ps at SS, from ``u_read_seq.stage_set`` into tile 7's ``element_q[14][1]``, where the top's own reading with the tile's view is +6.7 ps on the same interface, hold +0.8 ps at SS and -65.0 ps at FF. The tile copies' port registers lie within 34.3 ps of their mean at SS, and that mean (578.3 ps) matches the top's (579.0 ps).
+
+Power and static drop at peak load
+----------------------------------
+
+The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to-back fragments with random payloads, both read ports granted every cycle and every tile switching. Its read data toggle 0.50 times a cycle on average, its operand data 0.16 times and its command data 0.37 times. Sign-off computes power at the typical corner (0.7 V) from that activity and feeds the drop analysis only at the bumps (top) or at the tile's M6 supply pins (tile). Every figure that counts the SRAMs rests on their abstract model, which gives 2.83 mW a macro at one access per cycle. The specification's 6 mW a macro is made up with 3.17 mW in the sign-off configuration, so power and drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Power
+     - Source
+   * - 16 SRAMs
+     - 96.5 mW
+     - 6 mW each at one access per cycle, of which 2.83 mW from Liberty
+   * - 8 tiles
+     - 42.8 mW
+     - 5.35 mW each, from the tile's own sign-off on the same workload (run 022)
+   * - top clock tree and clock gates
+     - 3.7 mW
+     - clock buffers, clock gates and the SRAM and tile clock buffers of the top
+   * - other top logic
+     - 19.6 mW
+     - every other top cell
+   * - block
+     - 162.7 mW
+     - sign-off's total, 163 mW (run 023)
+
+Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 38
+
+   * - Level and rail
+     - Budget at the workload
+     - At the workload
+     - At 1.25 times
+     - Worst place
+   * - tile, VDD
+     - 0.5%
+     - 0.13% (0.89 mV)
+     - 0.16%
+     - ``delaybuf_1_clk`` at (27.54, 1.35) um of the tile, beside its clock pin
+   * - tile, VSS
+     - 0.5%
+     - 0.14% (0.98 mV)
+     - 0.17%
+     - ``clkbuf_regs_0_clk`` at (27.54, 4.86) um of the tile
+   * - top, VDD
+     - 1.9%
+     - 0.85% (5.94 mV)
+     - 1.06%
+     - (429.7, 66.7) um, in the east SRAM block
+   * - top, VSS
+     - 1.9%
+     - 0.78% (5.45 mV)
+     - 0.97%
+     - (355.7, 67.0) um, in the east SRAM block
+   * - both levels, worst rail
+     - 2.4%
+     - 0.99%
+     - 1.24%, against the limit of 3%
+     -
+
+The tile's figures are from run 022 and the top's from run 023. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+
+.. image:: ../runs/top_drop.png
+   :width: 100%
+
 Hand-off views
 --------------
 
