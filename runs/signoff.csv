@@ -9,7 +9,7 @@ dibbler_shf,exceptions,14
 dibbler_shf,hold_slack_ns,-0.0486
 dibbler_shf,max_delays_ns,11
 dibbler_shf,period_ns,1
-dibbler_shf,power_mw,120.233
+dibbler_shf,power_mw,162.64
 dibbler_shf,setup_slack_ns,0.009447
 dibbler_shf,synth_cells,32535
 dibbler_shf,timed_endpoints,37543
