@@ -448,43 +448,45 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``dibbler_shf/dibbler_shf.gds``
      - merged into the compute unit's GDS as the cell ``dibbler_shf``
-     - to be recorded
+     - run 023
    * - abstract
      - top
      - none
      - ``dibbler_shf/dibbler_shf.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - to be recorded
+     - run 023
    * - timing model
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - to be recorded
+     - run 023
    * - timing netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf.v``
      - ``read_verilog`` and ``link_design dibbler_shf``, with the SRAM view and the tile's timing model
-     - to be recorded
+     - run 023
    * - physical netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf_physical.v``
      - netlist for LVS and supply checks, read with the cell, SRAM and tile LEFs
-     - to be recorded
+     - run 023
    * - parasitics
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - to be recorded
+     - run 023
    * - constraints
      - top
      - func, shift
      - ``dibbler_shf/dibbler_shf_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the block's own timing in that mode
-     - to be recorded
+     - run 023
+
+The tile's views were written from its signed-off database (run 022). The top's were written from the final database of run 023, which is not signed off (its open items are in the README), with ``make handoff-top HANDOFF_TOP_ODB=... HANDOFF_TOP_GDS=...`` pointed at a copy of it, and every view read back. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
 
 The corners are those of the ASAP7 libraries: slow is SS, typical is TT and fast is FF, each with the LVT, RVT and SLVT cells. The top's views of every corner also read the SRAM's only (typical) view, which its SDC derates, and the tile's timing model of that corner from ``build/views``.
 

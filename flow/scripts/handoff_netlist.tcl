@@ -7,6 +7,11 @@ set design $::env(DESIGN_NAME)
 set folder $::env(HANDOFF_DIR)
 read_db $::env(HANDOFF_ODB)
 
+# Timing netlist without fill, tap and decap cells, as ORFS writes 6_final.v
+# It is written ahead of the supply ports below, which have no wires in the SPEF.
+write_verilog -remove_cells [find_physical_only_masters] $folder/$design.v
+puts "handoff: wrote $design.v"
+
 # Give a level without supply ports a port of each supply on its top straps
 # The top's grid ends in M9 straps, where the bumps land, and has no pins of
 # its own. The ports live only in this session's copy of the database.
@@ -39,10 +44,6 @@ foreach net_name {VDD VSS} {
 
 write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 puts "handoff: wrote $design.lef"
-
-# Timing netlist without fill, tap and decap cells, as ORFS writes 6_final.v
-write_verilog -remove_cells [find_physical_only_masters] $folder/$design.v
-puts "handoff: wrote $design.v"
 
 # Physical netlist with every cell and the supply connections
 write_verilog -include_pwr_gnd $folder/${design}_physical.v

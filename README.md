@@ -74,7 +74,7 @@ The project's own scripts cover what the command does not measure:
 | Scan shift through every chain of the final netlists | `tests/scan/scan_flush.py` | `make scan-flush` |
 | Supplies and macro legality after placement | `flow/scripts/check_design.tcl` | in the flow |
 
-`make test-checks`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`). The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
+`make test-checks`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (both read back, the top's from run 023's database, which is not signed off) (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`). The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
 
 `make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It has not been run from a clean checkout in one go. The stages that made the figures above took, on this machine of 15 cores and 47 GB: the tile 46 minutes from synthesis to GDS and views on eight threads (peak 11.6 GB) and its sign-off about 13 minutes on three cores (run 022); the top 20 minutes to placement, 8 minutes of clock tree and repair, 5 minutes of global routing, 46 minutes of detailed routing on 12 threads (peak 29.0 GB, the peak of the whole build), about 15 minutes of ECO, final report and GDS, and 55 minutes of sign-off on six cores (run 023); the own checks about 15 minutes. From these, a clean `make signoff` takes about four hours with a peak of 29 GB. Run nothing large beside the top's detailed routing or a cell ECO on the top: a cell ECO was killed by the kernel at 28.3 GB while the top's sign-off ran beside it (run 023).
 
