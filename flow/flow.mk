@@ -96,7 +96,8 @@ tile-route: tile-cts
 # adds or resizes cells for slew and hold on the wires extracted after routing
 # (eco_hold.tcl) and routes their nets again. It then swaps threshold voltages
 # on wires extracted again.
-# Arguments: level, work folder, routed results, variant results, SDC, cells (1 or 0)
+# Arguments: level, work folder, routed results, variant results, SDC, cells
+# (1 or 0), setup margin of the threshold swaps (ps)
 ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl
 eco_cells = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_hold_extract) && \
@@ -108,18 +109,26 @@ eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_extract) && \
 	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  ECO_SDC=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=eco)
+	  ECO_SDC=$(CURDIR)/$(5) ECO_SETUP_MARGIN=$(7) RUN_LOG_NAME_STEM=eco)
 
 # Both levels take threshold swaps only, unless ECO_CELLS=1 is given. Two cell
 # ECOs on the routed tile (with and without delay cells) each left about 60
 # pins over the slew limit once the rerouted wires were extracted, against 6
-# without them (run 020), so the top repairs hold on the global route instead.
+# without them (run 020), and on the top the incremental detailed routing of
+# a cell ECO stopped on a pin without access (DRT-1231, run 024), so the top
+# repairs hold on the global route instead.
 ECO_CELLS ?= 0
 TOP_ECO_CELLS ?= $(ECO_CELLS)
+
+# The top swaps every cell on a path within 50 ps of setup to SLVT. Its view of
+# the tiles read +6.7 ps on a path into tile 7 that flat timing put at -50.1 ps
+# (run 023), so the top's margin covers the difference.
+TILE_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_SETUP_MARGIN ?= 50
 TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
 tile-eco: tile-route
 	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route $(ECO_INPUTS),\
-	  $(call eco_run,shf_tile,tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_SDC),$(ECO_CELLS)))
+	  $(call eco_run,shf_tile,tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_SDC),$(ECO_CELLS),$(TILE_ECO_SETUP_MARGIN)))
 
 # The final views replace the early ones in build/views.
 tile-final: tile-eco
@@ -197,8 +206,8 @@ top-route: top-cts
 TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
 top-eco: top-route
 	$(call stage,top-eco,$(FLOW_STAMPS)/top-route $(ECO_INPUTS),\
-	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_ECO_CELLS)),\
-	  ECO_CELLS=$(TOP_ECO_CELLS))
+	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_ECO_CELLS),$(TOP_ECO_SETUP_MARGIN)),\
+	  ECO_CELLS=$(TOP_ECO_CELLS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
 
 top-final: top-eco
 	$(call stage,top-final,$(FLOW_STAMPS)/top-eco $(TOP_FINAL),\

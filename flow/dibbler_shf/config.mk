@@ -85,10 +85,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-# Signals route on M2 to M7 (set under placement). The top is routed as it was
-# repaired after the tree: a second repair on the global route's wires stalled
-# for half an hour at -10.2 ns of hold TNS that it could not reduce.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Signals route on M2 to M7 (set under placement). Timing is repaired again on
+# the global route's wires, whose clock delays come within about 15 ps of the
+# routed ones at FF, where the placement's estimate missed the converter's
+# leaves by up to 70 ps. A cell ECO after routing is no substitute here: its
+# incremental detailed routing stopped on a pin without access (DRT-1231).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

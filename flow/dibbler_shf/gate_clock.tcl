@@ -69,6 +69,10 @@ namespace eval gate_clock {
           continue
         }
         set master [[$iterm getInst] getMaster]
+        # The SRAMs' and tiles' own buffers hang on leaf nets only until they are moved.
+        if {[string match *_clock_buffer_* [[$iterm getInst] getName]]} {
+          continue
+        }
         if {[string match BUF* [$master getName]]} {
           incr buffers
         } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -128,6 +132,113 @@ namespace eval gate_clock {
       }
     }
     puts "gate_clock: resized $resized clock gates"
+  }
+
+  # Split the register pins of a leaf net into groups that each fit a square
+  # of the given side, halving the widest group along its longer side
+  proc split_groups {iterms side} {
+    set done {}
+    set pending [list $iterms]
+    while {[llength $pending]} {
+      set group [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set points {}
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+      }
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {max($width, $height) <= $side || [llength $group] < 2} {
+        lappend done $group
+        continue
+      }
+      set axis [expr {$width >= $height ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $points]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+      lappend pending [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    }
+    return $done
+  }
+
+  # Give each group of a widely spread leaf net a leaf buffer of its own at
+  # the group's centre, driven from the leaf's input net, and move a leaf
+  # buffer that lies away from its registers to their centre
+  # The tree builder clusters the few scattered registers of the ungated tree
+  # by load alone, and such a leaf net ran up to 173 um, so that its far
+  # clock pins reached 140 ps of slew once routed.
+  proc split_leaves {root side_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set subtrees [list $root]
+    foreach gate [gates $root] {
+      lappend subtrees [[$gate findITerm GCLK] getNet]
+    }
+    set added 0
+    set split 0
+    set moved 0
+    foreach subtree $subtrees {
+      foreach leaf [leaves $subtree] {
+        set output [[$leaf findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$output getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend pins $iterm
+          }
+        }
+        if {![llength $pins]} {
+          continue
+        }
+        set groups [split_groups $pins [expr {$side_um * $dbu}]]
+        set xs [lmap iterm [lindex $groups 0] {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm [lindex $groups 0] {lindex [[$iterm getInst] getLocation] 1}]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set offset [expr {abs($leaf_x - ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2) \
+          + abs($leaf_y - ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
+        if {[llength $groups] < 2 && $offset <= 10 * $dbu} {
+          continue
+        }
+        if {[llength $groups] < 2} {
+          incr moved
+        } else {
+          incr split
+        }
+        set input [[$leaf findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+          set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+          set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+          set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+          set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+          if {$index == 0} {
+            $leaf setLocation $x $y
+            incr index
+            continue
+          }
+          set name "[$leaf getName]_split_$index"
+          set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+          set net [odb::dbNet_create $block "${name}_net"]
+          $net setSigType CLOCK
+          [$buffer findITerm A] connect $input
+          [$buffer findITerm Y] connect $net
+          foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr index
+          incr added
+        }
+      }
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts "gate_clock: split $split leaf nets wider than $side_um um, $added leaf buffers added, $moved leaf buffers moved to their registers"
   }
 
   # Move the clock input of each gate, and of each leaf buffer of the ungated

@@ -121,10 +121,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# Split the leaf nets that spread over more than 40 um
+set clock_root [[$block findBTerm clk] getNet]
+gate_clock::split_leaves $clock_root 40
+
 # Size the clock gates for their branches, and hang each on the tap that
 # brings its registers to the mean arrival. Balanced by the tree builder, the
 # operand register's gated branch was clocked up to 131 ps after the mean.
-set clock_root [[$block findBTerm clk] getNet]
 gate_clock::size $clock_root 40
 gate_clock::balance $clock_root 20
 
@@ -200,6 +203,37 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
+# Buffer each output port that logic drives straight, beside its pin
+# Placement's port buffering skips an output that the flow's mode holds
+# constant, and scan_mode holds the scan outputs at 0 there.
+set core [$block getCoreArea]
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [sram_clock::driver $net]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer_$port_index -net_name port_buffer_net_$port_index
+  # Check that the new buffer drives the port from beside its pin
+  set buffer [[sram_clock::driver [$bterm getNet]] getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {![string match port_buffer_* [$buffer getName]] || abs($buffer_x - $x) + abs($buffer_y - $y) > 10 * $dbu} {
+    error "post_cts: [$bterm getName] is not driven from a buffer beside its pin"
+  }
+  puts "post_cts: [$bterm getName] buffered by [$buffer getName] at [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  incr port_index
+}
+estimate_parasitics -placement
+
 # Repair setup and hold
 # Every SRAM input needs about 50 ps of hold at both corners, which took more
 # than the default 20% of new buffers. The hold buffers (HB) are freed for it.
@@ -233,5 +267,17 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "post_cts: round %d, %d hold endpoints under the margin, worst %.1f ps" $round [llength $misses] [lindex $misses 0 1]]
 }
 puts "post_cts: $mended delay cells at hold endpoints"
+
+# Count the register clock pins over the clock slew limit on the estimate
+set slow_pins 0
+set worst_slew 0.0
+foreach iterm [gate_clock::registers $clock_root] {
+  set slew [get_property [sram_clock::sta_pin $iterm] slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > 60} {
+    incr slow_pins
+  }
+}
+puts [format "post_cts: %d register clock pins over 60 ps at the slow corner, worst %.1f ps" $slow_pins $worst_slew]
 detailed_placement
 check_placement -verbose
