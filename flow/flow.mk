@@ -197,11 +197,16 @@ top-cts: top-place $(TOP_TILE)
 	  cmp $(TILE_EARLY_VIEWS)/shf_tile.lef $(TILE_VIEWS)/shf_tile.lef && \
 	  $(call orfs,dibbler_shf,top,do-cts))
 
-# The routing stage sets the clock's layers before global routing.
-TOP_ROUTE := flow/dibbler_shf/pre_route.tcl
+# The routing stage first balances the tree again on a global route of its
+# own, which rewrites 4_cts.odb from the tree builder's 4_1_cts.odb, and sets
+# the clock's layers before its global routing.
+TOP_ROUTE := flow/dibbler_shf/pre_route.tcl flow/dibbler_shf/route_balance.tcl \
+	flow/dibbler_shf/gate_clock.tcl flow/dibbler_shf/sram_clock.tcl
 top-route: top-cts
 	$(call stage,top-route,$(FLOW_STAMPS)/top-cts $(TOP_ROUTE),\
-	  $(call orfs,dibbler_shf,top,do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOP_ROUTE)))
+	  $(call orfs,dibbler_shf,top,run RUN_SCRIPT=$(CURDIR)/flow/dibbler_shf/route_balance.tcl \
+	    RUN_LOG_NAME_STEM=4_2_route_balance) && \
+	  $(call orfs,dibbler_shf,top,do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/dibbler_shf/pre_route.tcl))
 
 TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
 top-eco: top-route

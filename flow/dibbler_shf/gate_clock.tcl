@@ -2,6 +2,22 @@
 
 namespace eval gate_clock {
 
+  # Wires that the balance reads: the placement's estimate, or the global
+  # route once the tree is balanced again on it (set by the routing stage)
+  variable on_global_route 0
+
+  # Update the parasitics after a change to the tree
+  proc refresh_parasitics {} {
+    variable on_global_route
+    if {$on_global_route} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+
   # Clock pins of the registers below a net, through buffers and inverters
   proc sinks {net} {
     set pins {}
@@ -123,7 +139,7 @@ namespace eval gate_clock {
         }
         set master [[ord::get_db] findMaster [lindex $sizes [expr {$step + 1}]]_ASAP7_75t_$vt]
         $gate swapMaster $master
-        estimate_parasitics -placement
+        refresh_parasitics
         set before $slew
         set slew [output_slew $gate]
         puts [format "gate_clock: %s to %s, output slew %.1f to %.1f ps" \
@@ -237,7 +253,7 @@ namespace eval gate_clock {
       }
     }
     global_connect
-    estimate_parasitics -placement
+    refresh_parasitics
     puts "gate_clock: split $split leaf nets wider than $side_um um, $added leaf buffers added, $moved leaf buffers moved to their registers"
   }
 
@@ -313,7 +329,7 @@ namespace eval gate_clock {
           incr moved
         }
       }
-      estimate_parasitics -placement
+      refresh_parasitics
       puts [format "gate_clock: pass %d, mean arrival %.1f ps, moved %d branches" $pass $reference $moved]
       if {$moved == 0} {
         break
@@ -385,7 +401,7 @@ namespace eval gate_clock {
           incr moved
         }
       }
-      estimate_parasitics -placement
+      refresh_parasitics
       puts [format "gate_clock: tile pass %d, tile pins aimed at %.1f ps, moved %d tile taps" $pass $target_pin $moved]
       if {$moved == 0} {
         break
@@ -426,7 +442,7 @@ namespace eval gate_clock {
         set net [lindex $entry 1]
         $input disconnect
         $input connect $net
-        estimate_parasitics -placement
+        refresh_parasitics
         set error [expr {abs([sram_clock::arrival $clock_pin] - $target_pin)}]
         if {$error < $best_error} {
           set best $net
@@ -435,7 +451,7 @@ namespace eval gate_clock {
       }
       $input disconnect
       $input connect $best
-      estimate_parasitics -placement
+      refresh_parasitics
       puts [format "gate_clock: %s tried %d taps, %.1f ps from its aim" $name [llength [lrange $ranked 0 7]] $best_error]
     }
 
