@@ -195,17 +195,11 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# Repair slew and fanout after the tree, scan_mode's net included
-# The tree builder moves clock gates, whose enable and SE nets then run up to
-# 260 um, and repair skips a net under case analysis, so scan_mode (held at 0
-# in the flow's mode) drove 29 loads across the die at 2.3 ns of slew.
-unset_case_analysis [get_ports scan_mode]
-repair_design_helper
-set_case_analysis 0 [get_ports scan_mode]
-
 # Buffer each output port that logic drives straight, beside its pin
 # Placement's port buffering skips an output that the flow's mode holds
-# constant, and scan_mode holds the scan outputs at 0 there.
+# constant, and scan_mode holds the scan outputs at 0 there. The slew repair
+# below must see the new nets: added after it, the buffers' inputs reached
+# 0.96 ns at SS from the scan_mode gates (run 024).
 set core [$block getCoreArea]
 set port_index 0
 foreach bterm [$block getBTerms] {
@@ -233,6 +227,14 @@ foreach bterm [$block getBTerms] {
   incr port_index
 }
 estimate_parasitics -placement
+
+# Repair slew and fanout after the tree, scan_mode's net included
+# The tree builder moves clock gates, whose enable and SE nets then run up to
+# 260 um, and repair skips a net under case analysis, so scan_mode (held at 0
+# in the flow's mode) drove 29 loads across the die at 2.3 ns of slew.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup and hold
 # Every SRAM input needs about 50 ps of hold at both corners, which took more
