@@ -54,7 +54,7 @@ The port budgets count from the mean clock arrival at the registers (``at_mean_a
 
 Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
 
-After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. With ``ECO_CELLS=1``, ``flow/scripts/eco_hold.tcl`` first adds delay cells where hold is under the margin and resizes or buffers nets over the slew limit, on the wires extracted after routing, and routes the nets of the changed cells again (incremental global route, the changed nets' wires removed, detailed routing). Both levels then repair by threshold voltage, since the flavors share one layout (``flow/scripts/eco.tcl``). The cell step is off by default (``ECO_CELLS``, and ``TOP_ECO_CELLS`` for the top alone, which the top's stamp records), because on the tile the router rerouted far more than the changed nets and about 60 pins then missed slew (run 020). The top repairs hold with a 20 ps margin after its tree instead. The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin to SLVT, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
+After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. With ``ECO_CELLS=1``, ``flow/scripts/eco_hold.tcl`` first adds delay cells where hold is under the margin and resizes or buffers nets over the slew limit, on the wires extracted after routing, and routes the nets of the changed cells again (incremental global route, the changed nets' wires removed, detailed routing). Both levels then repair by threshold voltage, since the flavors share one layout (``flow/scripts/eco.tcl``). The cell step is off by default (``ECO_CELLS``, and ``TOP_ECO_CELLS`` for the top alone, which the top's stamp records), because on the tile the router rerouted far more than the changed nets and about 60 pins then missed slew (run 020), and on the top its detailed routing stopped after 36 minutes on a pin without access (DRT-1231, run 024). The top repairs hold after its tree and again on its global route instead. The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
 
 Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly.
 
@@ -226,7 +226,7 @@ The top's 18 chains are stitched by location after global placement (``flow/dibb
      - Flops
      - Length
    * - 0 to 15
-     - about 253 top flops, a lockup latch and 449 tile flops
+     - 252 or 253 top flops, a lockup latch and 449 tile flops
      - 701 to 702
    * - 16
      - core flops only
@@ -240,7 +240,7 @@ Clock tree
 
 The clock enters at the west edge. Before the tree is built, ``flow/dibbler_shf/pre_cts.tcl`` takes the SRAMs' and the tiles' clock pins off their net, because the tree builder would put them all on one macro tree and clock them far from the registers that they talk to. The tree builder then builds a register tree for the free registers and a macro tree that holds only the clock gates. Note that it clones a clock gate whose registers lie in two groups (``clone_1_*``), and that a lockup latch on a gated net was enough to make it clone the gate for the latch alone. The lockup latches in front of the tiles therefore hang on the ungated clock (``flow/scripts/scan_chains.tcl``), and ``flow/dibbler_shf/post_cts.tcl`` moves the SE pin of any clone to the nearest net of the ``scan_en`` tree.
 
-After the tree, ``post_cts.tcl`` gives each SRAM and each tile a BUFx12 beside its clock pin and balances the branches in three steps, each of which repeats its choice from fresh arrivals, because every move changes the load on the tree.
+After the tree, ``post_cts.tcl`` gives each SRAM and each tile a BUFx12 beside its clock pin. It then splits every leaf net whose registers spread over more than 40 um into groups of at most 40 um, each with a leaf buffer of its own at the group's center on the leaf's input net, and moves a leaf buffer that lies more than 10 um from its registers' center to that center. The tree builder clusters the 143 scattered registers of the ungated tree by load alone, and such leaf nets ran up to 173 um, so that 73 clock pins reached up to 140 ps of slew once routed (run 023). The branches are then balanced in three steps, each of which repeats its choice from fresh arrivals, because every move changes the load on the tree.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +257,11 @@ After the tree, ``post_cts.tcl`` gives each SRAM and each tile a BUFx12 beside i
 
 The numbers behind these steps came from the runs. The tree builder alone clocked the operand register's gated branch up to 131 ps after the mean (run 018) and left the free leaves 72 ps after it (run 021). On the macro tree the tiles' registers were clocked about 100 ps ahead of the converter's registers at FF, so that the crossbar outputs missed hold by 48.6 ps. Hung on the nearest leaf, the SRAMs were clocked about 130 ps after their registers, and 31,724 hold buffers stood along their pin edges.
 
-A slew repair of the whole top follows, with ``scan_mode`` released from its case analysis for it. The tree builder moves clock gates, so that their enable and SE nets can run 260 um, and repair skips a net under case analysis, so ``scan_mode``, which the flow's mode holds at 0, drove 29 loads across the die at 2.3 ns of slew (run 023).
+Every output port that logic drives directly then gets a BUFx4 beside its pin, because placement's port buffering skips an output that the flow's mode holds constant, as ``scan_mode`` holds the scan outputs. A slew repair of the whole top follows, with ``scan_mode`` released from its case analysis for it. The buffers must come before it: added after it in run 024, their inputs reached 0.96 ns from the ``scan_mode`` gates, since no later repair sees a net under case analysis. The tree builder moves clock gates, so that their enable and SE nets can run 260 um, and repair skips a net under case analysis, so ``scan_mode``, which the flow's mode holds at 0, drove 29 loads across the die at 2.3 ns of slew (run 023).
 
 The timing repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. It can stop for hundreds of rounds at one endpoint (RSZ-0064) while it adds buffers elsewhere, so ``post_cts.tcl`` then puts an HB4 delay cell in front of each endpoint still under the hold margin whose setup slack exceeds 100 ps, in up to four rounds.
+
+The routing stage first balances the gates, the free leaves and the tiles again, as above, on the wires of a global route of its own (``flow/dibbler_shf/route_balance.tcl``). The placement's estimate draws a clock net straight across the tile row, where the tiles leave only M7 free, so that on the global route the converter's and the operand register's branches arrived 30 to 50 ps after the mean that the estimate had balanced them to, and their registers missed hold against the tiles' outputs (run 024). The balance writes ``4_cts.odb`` from the tree builder's ``4_1_cts.odb`` in a session of its own, because its incremental global routes left the parasitics in a state that the repair after them refused (EST-0104). The routing stage then repairs timing again on its global route, to a hold margin of 30 ps, since the routed wires took up to 15 ps more of hold at FF than the global route's estimate (run 023).
 
 The routing stage (``flow/dibbler_shf/pre_route.tcl``) routes the clock nets on M4 to M7. Left to the router, they lay mostly on M2 to M4, at up to 46 ohm/um against the 19 ohm/um of M5 on which the tree is estimated and balanced, so that a converter leaf took 119 ps at FF and its registers missed hold by 42.7 ps (run 023). The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
 
@@ -431,7 +433,7 @@ Top grid
 
 M8 and M9 allow straps of at most 2 um, and metal of 1 um and wider needs 1 um of spacing along a long run. Straps of 2 um at a 6 um pitch therefore give each net a third of each layer, which is the most that wide straps can reach. This holds over the SRAM blocks as everywhere else. Under each bump's 16 um pad lie three straps of its net. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um to meet the deck's via spacing.
 
-M7 uses its widest strap (0.544 um). The offset of 8.0 um puts a pair at x = 40.4 um, in the 6 um channel between the keep-out and tile 0. The three pairs that cross the keep-out are cut there by its routing obstructions, so the channel pair carries the supply past the keep-out, with M8 and M9 above it. A pair blocks 22 M7 tracks, 13% of the layer at 10.8 um.
+M7 uses its widest strap (0.544 um). The offset of 8.0 um puts a pair between x = 41.2 and 42.4 um, in the 6 um channel between the keep-out and tile 0. The three pairs that cross the keep-out are cut there by its routing obstructions, so the channel pair carries the supply past the keep-out, with M8 and M9 above it. A pair blocks 22 M7 tracks, 13% of the layer at 10.8 um.
 
 The table gives the top's worst drop from the bumps for the variants tried, on the placed top with a tile power of 24.3 mW and 6 mW for each SRAM. The first rows use the tile abstract with M6 pins at 10.8 um, the last two the abstract of the new tile grid.
 

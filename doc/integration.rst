@@ -152,7 +152,7 @@ Scan is full, with ASAP7's SDFH flip-flops, in 18 chains on ``scan_in[17:0]`` an
      - Length
    * - 2t + k, 0 to 15
      - ``clk``
-     - about 253 top flops near tile t, a ``DLLx1`` lockup latch, then chain k of tile t (449 flops)
+     - 252 or 253 top flops near tile t, a ``DLLx1`` lockup latch, then chain k of tile t (449 flops)
      - 701 to 702
    * - 16
      - ``clk``
@@ -260,7 +260,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off. The top's are from run 023 (commit 2915a4c), where it does not.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off. The top's are from run 024 (commit 219eb3b), where it does not.
 
 .. list-table::
    :header-rows: 1
@@ -294,27 +294,27 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - func
      - SS
-     - -5.5, +0.8 ps
-     - ``scan_lockup_14`` to tile 7's ``scan_in[0]`` (a half-cycle scan path that the tile's view times in func); ``u_mbist.step_q[4]`` to ``step_q[5]/SI``
+     - +51.2, -2.5 ps
+     - ``rf1_gnt`` to ``u_cmd_queue.start_q[2]``; ``scan_in[2]`` to ``u_cmd_queue.g_entry[3].entry_q[10]/SI`` (1 endpoint misses)
    * - top
      - func
      - TT
-     - +137.2, -32.9 ps
-     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; tile 4's ``xbar_data[240]`` to ``u_convert.high_q[960]`` (113 endpoints miss)
+     - +180.4, +14.4 ps
+     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; ``scan_in[2]`` to ``u_cmd_queue.g_entry[3].entry_q[10]/SI``
    * - top
      - func
      - FF
-     - +211.8, -61.3 ps
-     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; tile 4's ``xbar_data[12]`` to ``u_convert.high_q[48]`` (594 endpoints miss)
+     - +234.0, +2.3 ps
+     - ``u_round_prep.round_bit[20]`` to ``scan_lockup_3/D``; tile 6's ``xbar_data[8]`` to ``u_convert.high_q[40]``
    * - top
      - shift
      - SS, TT, FF
-     - over +4.49 ns; hold as func
-     - ``scan_lockup_14`` to tile 7's ``scan_in[0]``
+     - over +4.61 ns; -2.5 (SS), +5.0 (TT), +0.9 ps (FF)
+     - ``scan_lockup_14`` to tile 7's ``scan_in[0]``; at TT and FF ``scan_in[17]`` to ``u_ring_node.out_valid/SI``
 
-The port budgets are met at every interface of the top in func at every corner: the worst output is ``opd_tag[1]`` with +68.0 ps at SS against its 550 ps budget, and the worst input ``cmd_valid`` into ``cmd_ready`` with +137.2 ps at TT. At SS the setup miss above is the only one. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
+The port budgets are met at every interface of the top in func at every corner: the worst output is ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The scan input above is the only miss. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
 
-Flat timing on both levels' final netlists and extracted wires (run 023) gives setup -50.1 ps at SS, from ``u_read_seq.stage_set`` into tile 7's ``element_q[14][1]``, where the top's own reading with the tile's view is +6.7 ps on the same interface, hold +0.8 ps at SS and -65.0 ps at FF. The tile copies' port registers lie within 34.3 ps of their mean at SS, and that mean (578.3 ps) matches the top's (579.0 ps).
+Flat timing on both levels' final netlists and extracted wires (run 024) gives setup +29.4 ps at SS, hold +15.8 ps at SS and -2.8 ps at FF on one endpoint, from tile 6's ``output_q[0][8]`` into ``u_convert.high_q[40]``, which the top's own reading with the tile's view puts at +2.3 ps. The top's port registers lie within 51.2 ps of their mean at SS, against 50 ps, and the tile copies' port registers within 43.0 ps of theirs. The copies' means (598.7 to 638.6 ps at SS) lie after the top's (583.3 ps).
 
 Power and static drop at peak load
 ----------------------------------
@@ -335,14 +335,14 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - 42.8 mW
      - 5.35 mW each, from the tile's own sign-off on the same workload (run 022)
    * - top clock tree and clock gates
-     - 3.7 mW
+     - 3.9 mW
      - clock buffers, clock gates and the SRAM and tile clock buffers of the top
    * - other top logic
-     - 19.6 mW
-     - every other top cell
+     - 21.9 mW
+     - every other top cell, the 2,590 hold buffers of the global route's repair among them
    * - block
-     - 162.7 mW
-     - sign-off's total, 163 mW (run 023)
+     - 165.1 mW
+     - sign-off's total, 165.06 mW (run 024)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -367,21 +367,21 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - ``clkbuf_regs_0_clk`` at (27.54, 4.86) um of the tile
    * - top, VDD
      - 1.9%
-     - 0.85% (5.94 mV)
-     - 1.06%
-     - (429.7, 66.7) um, in the east SRAM block
+     - 0.87% (6.06 mV)
+     - 1.08%
+     - ``hold33458`` at (484.6, 4.6) um, at the south edge by the east corner
    * - top, VSS
      - 1.9%
-     - 0.78% (5.45 mV)
-     - 0.97%
-     - (355.7, 67.0) um, in the east SRAM block
+     - 0.76% (5.33 mV)
+     - 0.95%
+     - ``sram_clock_buffer_6`` at (429.7, 67.0) um, in the east SRAM block
    * - both levels, worst rail
      - 2.4%
-     - 0.99%
-     - 1.24%, against the limit of 3%
+     - 1.00% (VDD)
+     - 1.25%, against the limit of 3%
      -
 
-The tile's figures are from run 022 and the top's from run 023. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022 and the top's from run 024, from the sign-off run with the tiles' power counted (``--only power,ir``). The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
