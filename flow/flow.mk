@@ -98,27 +98,40 @@ tile-route: tile-cts
 # on wires extracted again.
 # Arguments: level, work folder, routed results, variant results, SDC, cells
 # (1 or 0), setup margin of the threshold swaps (ps)
-ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl
+# A cell ECO whose detailed routing stops on a pin runs again once or twice,
+# with that pin's nets routed again as well (eco_reroute_nets.txt).
+# Arguments of eco_cells: level, work folder, SDC, variant results, settings
+ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+ECO_CELL_INPUTS := flow/scripts/eco_hold.tcl
+eco_hold = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
+	  ECO_SDC=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=eco_hold $(5))
 eco_cells = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_hold_extract) && \
-	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
-	  ECO_SDC=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=eco_hold) &&
+	{ $(eco_hold) || { test -s $(4)/eco_reroute_nets.txt && $(eco_hold); } || \
+	  { test -s $(4)/eco_reroute_nets.txt && $(eco_hold); }; } &&
 eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 	cp $(3)/5_route.odb $(3)/5_route.sdc $(4)/ && \
-	$(if $(filter 1,$(6)),$(call eco_cells,$(1),$(2),$(5))) \
+	$(if $(filter 1,$(6)),$(call eco_cells,$(1),$(2),$(5),$(4),$(8))) \
 	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_extract) && \
 	$(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	  ECO_SDC=$(CURDIR)/$(5) ECO_SETUP_MARGIN=$(7) RUN_LOG_NAME_STEM=eco)
 
-# Both levels take threshold swaps only, unless ECO_CELLS=1 is given. Two cell
+# The tile takes threshold swaps only, unless ECO_CELLS=1 is given. Two cell
 # ECOs on the routed tile (with and without delay cells) each left about 60
 # pins over the slew limit once the rerouted wires were extracted, against 6
-# without them (run 020), and on the top the incremental detailed routing of
-# a cell ECO stopped on a pin without access (DRT-1231, run 024), so the top
-# repairs hold on the global route instead.
+# without them (run 020).
 ECO_CELLS ?= 0
-TOP_ECO_CELLS ?= $(ECO_CELLS)
+
+# The top repairs hold to 30 ps on the global route, and its cell ECO then
+# mends what routing took back: hold to 10 ps, which covers the few ps between
+# this extraction and sign-off's and the 5 ps between the tiles' views and
+# flat timing, clock pins over 75 ps at the slow corner (60 ps at typical),
+# and port registers more than 45 ps from their mean (50 ps). Kept to these
+# few cells, its incremental routing stays short, where a repair to 30 ps
+# (2,408 buffers) stopped on a pin without access (DRT-1231, run 024).
+TOP_ECO_CELLS ?= 1
+TOP_ECO_HOLD := ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_PS=75 ECO_PORT_SKEW_PS=45
 
 # The top swaps every cell on a path within 50 ps of setup to SLVT. Its view of
 # the tiles read +6.7 ps on a path into tile 7 that flat timing put at -50.1 ps
@@ -127,7 +140,7 @@ TILE_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_SETUP_MARGIN ?= 50
 TILE_ECO_RESULTS := $(FLOW_BUILD)/tile/results/asap7/shf_tile/eco
 tile-eco: tile-route
-	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route $(ECO_INPUTS),\
+	$(call stage,tile-eco,$(FLOW_STAMPS)/tile-route $(ECO_INPUTS) $(if $(filter 1,$(ECO_CELLS)),$(ECO_CELL_INPUTS)),\
 	  $(call eco_run,shf_tile,tile,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_SDC),$(ECO_CELLS),$(TILE_ECO_SETUP_MARGIN)))
 
 # The final views replace the early ones in build/views.
@@ -210,9 +223,11 @@ top-route: top-cts
 
 TOP_ECO_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco
 top-eco: top-route
-	$(call stage,top-eco,$(FLOW_STAMPS)/top-route $(ECO_INPUTS),\
-	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_ECO_CELLS),$(TOP_ECO_SETUP_MARGIN)),\
-	  ECO_CELLS=$(TOP_ECO_CELLS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
+	$(call stage,top-eco,$(FLOW_STAMPS)/top-route $(ECO_INPUTS) \
+	    $(if $(filter 1,$(TOP_ECO_CELLS)),$(ECO_CELL_INPUTS) flow/dibbler_shf/eco_clock.tcl),\
+	  $(call eco_run,dibbler_shf,top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_SDC),$(TOP_ECO_CELLS),$(TOP_ECO_SETUP_MARGIN),\
+	    $(TOP_ECO_HOLD) ECO_CLOCK_TCL=$(CURDIR)/flow/dibbler_shf/eco_clock.tcl),\
+	  ECO_CELLS=$(TOP_ECO_CELLS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD))
 
 top-final: top-eco
 	$(call stage,top-final,$(FLOW_STAMPS)/top-eco $(TOP_FINAL),\

@@ -22,7 +22,14 @@ set misses [llength [find_timing_paths -path_delay min -group_path_count 100000 
 set slews [sta::max_slew_violation_count]
 puts "eco_hold: $slews pins over the slew limit, $misses hold endpoints under $margin ps"
 report_worst_slack -min
-if {$misses == 0 && $slews == 0} {
+
+# Count the level's own clock repairs, if it has any
+set clock_repairs 0
+if {[info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+  set clock_repairs [eco_clock::count]
+}
+if {$misses == 0 && $slews == 0 && $clock_repairs == 0} {
   puts "eco_hold: nothing to repair, the database is left as it is"
   exit
 }
@@ -34,8 +41,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Add delay cells on the global route's wires
+# Repair the clock first, so that hold is repaired on the clock that stays
 global_route -start_incremental
+if {$clock_repairs > 0} {
+  eco_clock::repair
+}
+
+# Add delay cells on the global route's wires
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {$slews > 0} {
   repair_design -slew_margin 10
@@ -45,11 +57,17 @@ if {$misses > 0} {
 }
 
 # Legalize only the new and resized cells
+# A swap between threshold flavors keeps the layout, so it keeps its wires.
+proc layout_of {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
 set locked {}
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $existing $name] || [layout_of [dict get $existing $name]] ne [layout_of $master]} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -62,9 +80,13 @@ foreach inst $locked {
 }
 puts "eco_hold: [llength $added] cells added or resized"
 
-# Route again only the nets of the new and resized cells
-set rerouted {}
-foreach inst $added {
+# Route again the nets of the new and resized cells and of the cells beside them
+# On the routed top, the incremental detailed routing once stopped on a pin
+# without access (DRT-1231) on a net that the ECO had not touched. The nets of
+# cells beside new ones are therefore routed again too, and so are the nets
+# that an earlier attempt stopped on (eco_reroute_nets.txt).
+proc add_nets {inst} {
+  global rerouted
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -73,15 +95,101 @@ foreach inst $added {
     dict set rerouted [$net getName] $net
   }
 }
+set rerouted {}
+set reach [expr {[info exists ::env(ECO_REROUTE_REACH)] ? $::env(ECO_REROUTE_REACH) : 1.0}]
+set micron [$block getDbUnitsPerMicron]
+set reach_dbu [expr {round($reach * $micron)}]
+
+# Index the standard cells in squares of 5 um by their lower left corner
+set square [expr {5 * $micron}]
+set squares {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend squares "[expr {[$box xMin] / $square}],[expr {[$box yMin] / $square}]" $inst
+}
+
+# Collect the cells whose outline comes within reach of a new or resized one
+set beside {}
+foreach inst $added {
+  add_nets $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_dbu}]
+  set y0 [expr {[$box yMin] - $reach_dbu}]
+  set x1 [expr {[$box xMax] + $reach_dbu}]
+  set y1 [expr {[$box yMax] + $reach_dbu}]
+  for {set i [expr {($x0 - $square) / $square}]} {$i <= $x1 / $square} {incr i} {
+    for {set j [expr {($y0 - $square) / $square}]} {$j <= $y1 / $square} {incr j} {
+      if {![dict exists $squares "$i,$j"]} {
+        continue
+      }
+      foreach neighbor [dict get $squares "$i,$j"] {
+        set other [$neighbor getBBox]
+        if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
+          dict set beside [$neighbor getName] $neighbor
+        }
+      }
+    }
+  }
+}
+# Keep the clock and the wide nets of the cells beside them, since a clock net
+# routed again would move its registers' arrival.
+dict for {name neighbor} $beside {
+  foreach iterm [$neighbor getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 30} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+set stopped_file $::env(RESULTS_DIR)/eco_reroute_nets.txt
+if {[file exists $stopped_file]} {
+  set channel [open $stopped_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set rerouted $name $net
+    }
+  }
+  close $channel
+}
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_hold: [dict size $rerouted] nets to route again"
+puts "eco_hold: [dict size $beside] cells beside them, [dict size $rerouted] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1
+
+# Keep the nets of any pin that the router stops on, for the next attempt
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1} message]} {
+  set found {}
+  foreach word [regexp -all -inline {[^\s()]+} $message] {
+    set inst [$block findInst [file dirname $word]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $word]
+    }
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend found [$net getName]
+        }
+      }
+    }
+  }
+  puts "eco_hold: detailed routing stopped, [llength $found] nets kept for the next attempt"
+  if {[llength $found]} {
+    set channel [open $stopped_file a]
+    puts $channel [join [lsort -unique $found] \n]
+    close $channel
+  }
+  error $message
+}
 
 # Fill again and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
