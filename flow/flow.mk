@@ -123,7 +123,7 @@ eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 # without them (run 020).
 ECO_CELLS ?= 0
 
-# The top repairs hold to 30 ps on the global route, and its cell ECO then
+# The top repairs hold to 20 ps on the global route, and its cell ECO then
 # mends what routing took back: hold to 10 ps, which covers the few ps between
 # this extraction and sign-off's and the 5 ps between the tiles' views and
 # flat timing, clock pins over 75 ps at the slow corner (60 ps at typical),

@@ -6,7 +6,7 @@
 # then took 119 ps at FF, and its registers missed hold by 42.7 ps.
 set_routing_layers -clock M4-M7
 
-# Repair hold on the global route to 30 ps rather than the flow's 20
-# The routed wires took up to 15 ps more of hold at FF than the global route
-# estimated (run 023), and 20 ps would leave too little for sign-off.
-set ::env(HOLD_SLACK_MARGIN) 30
+# Repair hold on the global route to the flow's 20 ps
+# At 30 ps (run 025) the repair found 5,036 endpoints under the margin, and
+# after 90 minutes it was still trying endpoints that it could not improve.
+# The cell ECO after routing mends what routing then takes back.
