@@ -54,7 +54,11 @@ The port budgets count from the mean clock arrival at the registers (``at_mean_a
 
 Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan every ``DFFHQN`` is rebuilt as the ``SDFH`` of the same drive and Vt with its ``SE`` on ``scan_en``, so that placed timing already includes the scan flops. The chains are stitched by name at the same point and again by location after global placement. The flow buffers its ports before the chains exist, while ``scan_out`` is still tied off, so the stitch drives each tile ``scan_out`` through a ``BUFx4`` of its own.
 
-After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. With ``ECO_CELLS=1``, ``flow/scripts/eco_hold.tcl`` first adds delay cells where hold is under the margin and resizes or buffers nets over the slew limit, on the wires extracted after routing, and routes the nets of the changed cells again (incremental global route, the changed nets' wires removed, detailed routing). Both levels then repair by threshold voltage, since the flavors share one layout (``flow/scripts/eco.tcl``). The cell step is off by default (``ECO_CELLS``, and ``TOP_ECO_CELLS`` for the top alone, which the top's stamp records), because on the tile the router rerouted far more than the changed nets and about 60 pins then missed slew (run 020), and on the top its detailed routing stopped after 36 minutes on a pin without access (DRT-1231, run 024). The top repairs hold after its tree and again on its global route instead. The wires are extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules. The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under 10 ps of hold. The final database, GDS and views of each level come from its variant.
+After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. The final database, GDS and views of each level come from that variant. The ECO reads wires extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules.
+
+The top's ECO first adds and resizes cells (``flow/scripts/eco_hold.tcl``, ``TOP_ECO_CELLS = 1``). It moves the leaf drivers of port registers more than 45 ps from their mean arrival by threshold flavor, gives the drivers of clock pins over 75 ps at the slow corner more drive (``flow/dibbler_shf/eco_clock.tcl``), repairs slew, and adds delay cells wherever hold is under 10 ps. Those 10 ps cover the few ps between this extraction and sign-off's and the 4 to 6 ps by which flat timing reads hold into the top worse than the tiles' views. The changed cells are legalized with every other cell locked, and the nets of the new and resized cells are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
+
+Both levels then repair by threshold voltage on wires extracted again (``flow/scripts/eco.tcl``). The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under the level's hold margin (10 ps on the tile, 20 ps on the top).
 
 Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly.
 
@@ -261,7 +265,7 @@ Every output port that logic drives directly then gets a BUFx4 beside its pin, b
 
 The timing repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. It can stop for hundreds of rounds at one endpoint (RSZ-0064) while it adds buffers elsewhere, so ``post_cts.tcl`` then puts an HB4 delay cell in front of each endpoint still under the hold margin whose setup slack exceeds 100 ps, in up to four rounds.
 
-The routing stage first balances the gates, the free leaves and the tiles again, as above, on the wires of a global route of its own (``flow/dibbler_shf/route_balance.tcl``). The placement's estimate draws a clock net straight across the tile row, where the tiles leave only M7 free, so that on the global route the converter's and the operand register's branches arrived 30 to 50 ps after the mean that the estimate had balanced them to, and their registers missed hold against the tiles' outputs (run 024). The balance writes ``4_cts.odb`` from the tree builder's ``4_1_cts.odb`` in a session of its own, because its incremental global routes left the parasitics in a state that the repair after them refused (EST-0104). The routing stage then repairs timing again on its global route, to a hold margin of 30 ps, since the routed wires took up to 15 ps more of hold at FF than the global route's estimate (run 023).
+The routing stage first balances the gates, the free leaves and the tiles again, as above, on the wires of a global route of its own (``flow/dibbler_shf/route_balance.tcl``). The placement's estimate draws a clock net straight across the tile row, where the tiles leave only M7 free, so that on the global route the converter's and the operand register's branches arrived 30 to 50 ps after the mean that the estimate had balanced them to, and their registers missed hold against the tiles' outputs (run 024). The balance writes ``4_cts.odb`` from the tree builder's ``4_1_cts.odb`` in a session of its own, because its incremental global routes left the parasitics in a state that the repair after them refused (EST-0104). The routing stage then repairs timing again on its global route, to the flow's hold margin of 20 ps. A margin of 30 ps left one endpoint under 0 at sign-off in run 024, but in run 025 the same repair found 5,036 endpoints under it and spent over 90 minutes on endpoints that it could not improve. What routing takes back is mended by the top's cell ECO.
 
 The routing stage (``flow/dibbler_shf/pre_route.tcl``) routes the clock nets on M4 to M7. Left to the router, they lay mostly on M2 to M4, at up to 46 ohm/um against the 19 ohm/um of M5 on which the tree is estimated and balanced, so that a converter leaf took 119 ps at FF and its registers missed hold by 42.7 ps (run 023). The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
 

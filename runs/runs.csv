@@ -24,3 +24,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 022-tile-slew,3d39b09,shf_tile,GDS and sign-off with a slew margin of 30%,0.101,0.000,0.005,0,0,3094.8,30049
 023-top-tree-balance,2915a4c,dibbler_shf,GDS and sign-off with the tiles and free leaves balanced,-0.005,-0.005,-0.061,0,0,5882.3,53699
 024-top-route-balance,219eb3b,dibbler_shf,GDS and sign-off with the tree balanced on the global route,0.051,0.000,-0.002,0,0,6435.4,61131
+025-clean-build,3c587e0,shf_tile,GDS and sign-off from an empty build folder,0.101,0.000,0.005,0,0,3094.8,30049
+025-clean-build,3c587e0,dibbler_shf,global route repair at a 30 ps hold margin (stopped),,,,,,,

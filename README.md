@@ -76,7 +76,7 @@ The project's own scripts cover what the command does not measure:
 
 `make test-checks`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (both read back, the top's from run 023's database, which is not signed off; the views were not rebuilt from run 024) (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`). The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
 
-`make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It has not been run from a clean checkout in one go. The stages that made the figures above took, on this machine of 15 cores and 47 GB: the tile 46 minutes from synthesis to GDS and views on eight threads (peak 11.6 GB) and its sign-off about 13 minutes on three cores (run 022); the top 20 minutes to placement (run 023), then 10 minutes of clock tree and repair, 5 minutes of balance on a global route, 64 minutes of global routing and repair, 43 minutes of detailed routing on 12 threads (peak 29.2 GB, the peak of the whole build), about 9 minutes of ECO, final report and GDS, and 41 minutes of sign-off with eight jobs (run 024); the own checks about 15 minutes. From these, a clean `make signoff` takes about four and a half hours with a peak of 29 GB. Run nothing large beside the top's detailed routing: a cell ECO was killed by the kernel at 28.3 GB while the top's sign-off ran beside it (run 023).
+`make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It has not yet been run from a clean checkout to the end. Started on an empty `build/` at commit 3c587e0 (run 025), it built and signed off the tile in 45 minutes (37.5 minutes to GDS and views, 6.5 minutes of sign-off with eight jobs), and took the top to its clock tree in 18 minutes, before its repair on the global route stalled and the run was stopped. The stages that made the figures above took, on this machine of 15 cores and 47 GB: the tile 46 minutes from synthesis to GDS and views on eight threads (peak 11.6 GB) and its sign-off about 13 minutes on three cores (run 022); the top 20 minutes to placement (run 023), then 10 minutes of clock tree and repair, 5 minutes of balance on a global route, 64 minutes of global routing and repair, 43 minutes of detailed routing on 12 threads (peak 29.2 GB, the peak of the whole build), about 9 minutes of ECO, final report and GDS, and 41 minutes of sign-off with eight jobs (run 024); the own checks about 15 minutes. From these, a clean `make signoff` takes about four and a half hours with a peak of 29 GB. Run nothing large beside the top's detailed routing: a cell ECO was killed by the kernel at 28.3 GB while the top's sign-off ran beside it (run 023).
 
 ## Testing
 
