@@ -56,6 +56,51 @@ if {$misses > 0} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20
 }
 
+# Put delay cells in front of the endpoints that the repair left
+# The repair can leave endpoints under the margin that it tries again and again
+# (RSZ-0064), among them tile outputs into the converter with 750 ps of setup
+# to spare (run 026). A delay cell, which costs up to 60 ps of setup at SS, goes
+# on the load pin nearest the endpoint along the short path whose setup slack
+# is over 100 ps. The paths' pins are named before any slack is read, since
+# reading one frees the paths found.
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set short_paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set names {}
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+    lappend short_paths [lreverse $names]
+  }
+  set targets {}
+  foreach names $short_paths {
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin] || [get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] && $name ne [lindex $names 0]} {
+        continue
+      }
+      if {[get_property $pin slack_max] > 100} {
+        dict set targets $name 1
+        break
+      }
+    }
+  }
+  puts "eco_hold: round $round, [llength $short_paths] endpoints under $margin ps, [dict size $targets] delay cells to add"
+  foreach name [dict keys $targets] {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $name] \
+      -buffer_name eco_hold_mend_$mended -net_name eco_hold_mend_net_$mended
+    incr mended
+  }
+  if {![dict size $targets]} {
+    break
+  }
+}
+
 # Legalize only the new and resized cells
 # A swap between threshold flavors keeps the layout, so it keeps its wires.
 proc layout_of {master} {
