@@ -75,7 +75,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1647,11 +1647,36 @@ module dibbler_shf_tb;
     $display("cycle %0d: core reset released, command offered from this cycle", cycle);
   endtask
 
+  // Exactly 16 credits after a reset
+  task automatic expect_credits(int profile_mask, string label);
+    u_collector.hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      queue_random_command(profile_mask);
+    end
+    wait_cycles(600);
+    $display("cycle %0d: %s: %0d operand registers sent with credits withheld", cycle, label,
+             u_collector.outstanding);
+    if (u_collector.outstanding != CREDITS) begin
+      fail($sformatf("cycle %0d: %s: %0d operand registers sent after the reset with no credit returned, expected %0d",
+                     cycle, label, u_collector.outstanding, CREDITS));
+    end
+    u_collector.hold = 0;
+    run_commands({label, " credits"}, 2000);
+  endtask
+
+  // Long core reset, beyond the 2 us bounds of the profile transfer and the status copy
+  localparam int LONG_RESET_CYCLES = 2500;
+
   task automatic test_core_reset();
     longint         release_cycle;
     longint         completed;
+    longint         fall_cycle;
     fragment_record record;
     logic [15:0]    value;
+    logic [15:0]    grant_before;
+    logic [15:0]    credit_before;
+    logic [15:0]    command_before;
+    real            start;
     cycle_budget = 80000;
     start_block();
     program_profiles(16'h0001, 16'h0000, 16'h0003, 16'h0001);
@@ -1677,21 +1702,74 @@ module dibbler_shf_tb;
         fail($sformatf("core_reset: first command after reset expected profile 0x%0h only", u_ring.profile[iteration % 4]));
       end
 
-      // Credits are back to 16
-      u_collector.hold = 1;
-      for (int i = 0; i < 6; i++) begin
-        queue_random_command(4'b0010);
-      end
-      wait_cycles(600);
-      $display("cycle %0d: core_reset: %0d operand registers sent with credits withheld", cycle,
-               u_collector.outstanding);
-      if (u_collector.outstanding != CREDITS) begin
-        fail($sformatf("cycle %0d: core_reset: %0d operand registers sent after the reset with no credit returned, expected %0d",
-                       cycle, u_collector.outstanding, CREDITS));
-      end
-      u_collector.hold = 0;
-      run_commands("core_reset credits", 2000);
+      expect_credits(4'b0010, "core_reset");
     end
+
+    // Long core reset in mid-traffic, after a BIST has passed
+    run_bist(BIST_PASSED, cycle, "core_reset before the long reset");
+    completed = u_scoreboard.fragments_completed;
+    start_random_traffic(400);
+    while (u_scoreboard.fragments_completed < completed + 20) begin
+      next_cycle();
+    end
+
+    // Counts for the reset to clear
+    start = now_ns();
+    grant_before = 0;
+    while (grant_before == 0 && now_ns() - start < 3000.0) begin
+      read_register(ADDRESS_GRANT_WAIT, grant_before);
+    end
+    read_register(ADDRESS_CREDIT_WAIT, credit_before);
+    read_register(ADDRESS_COMMAND_WAIT, command_before);
+    $display("cycle %0d: core_reset: before the long reset GRANT_WAIT %0d, CREDIT_WAIT %0d, COMMAND_WAIT %0d", cycle,
+             grant_before, credit_before, command_before);
+    if (grant_before == 0 || command_before == 0) begin
+      fail($sformatf("cycle %0d: core_reset: the traffic left no grant or command waits for the long reset to clear",
+                     cycle));
+    end
+    if (u_scoreboard.outstanding() == 0) begin
+      fail($sformatf("cycle %0d: core_reset: no fragment in flight at the long reset", cycle));
+    end
+
+    // PROFILE3 written during the reset
+    wait_cycles($urandom_range(11));
+    $display("cycle %0d: core_reset: rst_n low for %0d cycles in mid-traffic, %0d fragments outstanding", cycle,
+             LONG_RESET_CYCLES, u_scoreboard.outstanding());
+    command_queue.delete();
+    queue_command(8'($urandom()), $urandom_range(3), 3, 8'($urandom()));
+    fall_cycle = cycle;
+    rst_n = 1'b0;
+    wait_cycles(300);
+    u_ring.write(ADDRESS_PROFILE0 + 3, 16'h0002);
+    $display("cycle %0d: core_reset: PROFILE3 written with 0x0002 during the reset", cycle);
+    wait_cycles(fall_cycle + LONG_RESET_CYCLES - cycle);
+    rst_n = 1'b1;
+    calm_traffic();
+    release_cycle = cycle;
+    $display("cycle %0d: core_reset: long reset released after %0d cycles, command offered from this cycle", cycle,
+             cycle - fall_cycle);
+    wait_ready(2000.0, "after the long core reset");
+    $display("cycle %0d: core_reset: cmd_ready high %0d cycles after the long reset", cycle, cycle - release_cycle);
+    run_commands("core_reset after the long reset", 2000);
+    record = u_scoreboard.fragments[0];
+    if (record.candidates != 1 || record.profile[0] != 16'h0002) begin
+      fail($sformatf("core_reset: first command after the long reset modelled with %0d profiles (0x%0h), expected the 0x0002 written during the reset only",
+                     record.candidates, record.profile[0]));
+    end
+
+    // Counters and status after the release
+    wait_ns(2000.0);
+    expect_register(ADDRESS_GRANT_WAIT, grant_wait_count, "GRANT_WAIT after the long reset");
+    expect_register(ADDRESS_CREDIT_WAIT, 0, "CREDIT_WAIT after the long reset");
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS after the long reset");
+    read_register(ADDRESS_COMMAND_WAIT, value);
+    $display("cycle %0d: core_reset: COMMAND_WAIT %0d after the long reset, %0d cycles counted at the ports", cycle,
+             value, command_wait_count);
+    if (int'(value) > command_wait_count || int'(value) + 3 < command_wait_count) begin
+      fail($sformatf("core_reset: COMMAND_WAIT %0d after the long reset, expected %0d less the synchronizer's cycles",
+                     value, command_wait_count));
+    end
+    expect_credits(4'b0010, "core_reset after the long reset");
 
     // With scan_mode high the reset reaches the registers at the next edge
     $display("cycle %0d: core_reset: rst_n with scan_mode high", cycle);
@@ -1768,6 +1846,61 @@ module dibbler_shf_tb;
         if (core_profile[p] != PROFILE_RESET) begin
           fail($sformatf("ring_reset: profile %0d model 0x%0h after the ring reset", p, core_profile[p]));
         end
+      end
+    end
+
+    // Ring reset with scan_mode high
+    program_profiles(16'h0001, 16'h0003, 16'h0000, 16'h0001);
+    for (int i = 0; i < 8; i++) begin
+      queue_random_command(4'b1111);
+    end
+    run_commands("ring_reset before scan_mode", 2000);
+    $display("cycle %0d: ring_reset: ring_rst_n for 4 ring cycles with scan_mode high", cycle);
+    scan_mode = 1'b1;
+    u_ring.synchronizer_bypass = 1;
+    wait_cycles(2);
+    if (!cmd_ready) begin
+      fail($sformatf("cycle %0d: ring_reset: cmd_ready low on an idle block before the reset", cycle));
+    end
+
+    // A forwarded packet in the ring cycle before the fall and a write in the cycle after it. With the
+    // synchronizers bypassed the ring domain is in reset from the next edge, so neither may leave.
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.05 * 1ns);
+    void'(u_ring.enqueue(ring_packet(0, 0, 9, ADDRESS_PROFILE0 + 1, 16'h5A5A), 1));
+    void'(u_ring.enqueue(ring_packet(0, 1, 0, ADDRESS_PROFILE0 + 3, 16'h0000), 1));
+    #(ring_period_ns * 0.45 * 1ns);
+    next_cycle();
+    fork
+      reset_ring(4);
+      begin
+        next_cycle();
+        next_cycle();
+        if (cmd_ready) begin
+          fail($sformatf("cycle %0d: ring_reset: cmd_ready still high in the second cycle after ring_rst_n fell with scan_mode high",
+                         cycle));
+        end
+      end
+    join
+
+    // Read in the first ring cycle after release
+    id = u_ring.enqueue(ring_packet(0, 0, 0, ADDRESS_PROFILE0 + 1, 16'h0000), 1);
+    u_ring.wait_response(id, data, received);
+    if (!received) begin
+      fail("ring_reset: read in the first ring cycle after release with scan_mode high got no response");
+    end else begin
+      $display("cycle %0d: ring_reset: read in the first ring cycle after release with scan_mode high returned 0x%04h",
+               cycle, data);
+    end
+    scan_mode = 1'b0;
+    u_ring.synchronizer_bypass = 0;
+    wait_ready(2000.0, "after the ring reset with scan_mode high");
+    for (int p = 0; p < 4; p++) begin
+      expect_register(ADDRESS_PROFILE0 + 8'(p), PROFILE_RESET,
+                      $sformatf("PROFILE%0d after the ring reset with scan_mode high", p));
+      if (core_profile[p] != PROFILE_RESET) begin
+        fail($sformatf("ring_reset: profile %0d model 0x%0h after the ring reset with scan_mode high", p,
+                       core_profile[p]));
       end
     end
 
@@ -1865,6 +1998,20 @@ module dibbler_shf_tb;
     string       names [3] = '{"core", "ring", "both"};
     cycle_budget = 400000;
     start_block();
+
+    // Reset values after the first reset
+    $display("cycle %0d: resets: ring registers and credits after the first reset", cycle);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(ADDRESS_PROFILE0 + 8'(p), PROFILE_RESET, $sformatf("PROFILE%0d after the first reset", p));
+    end
+    expect_register(ADDRESS_BIST_STATUS, BIST_IDLE, "BIST_STATUS after the first reset");
+    expect_register(ADDRESS_GRANT_WAIT, 0, "GRANT_WAIT after the first reset");
+    expect_register(ADDRESS_CREDIT_WAIT, 0, "CREDIT_WAIT after the first reset");
+    expect_register(ADDRESS_SET_WAIT, 0, "SET_WAIT after the first reset");
+    expect_register(ADDRESS_COMMAND_WAIT, 0, "COMMAND_WAIT after the first reset");
+    u_regfile.grant_mode = GRANT_ALWAYS;
+    u_collector.delay = 1;
+    expect_credits(4'b1111, "resets after the first reset");
     program_profiles(16'h0001, 16'h0003, 16'h0000, 16'h0002);
 
     // From random start states

@@ -18,6 +18,10 @@ module shf_tb_ring
   bit reset_stage1 = 0;
   bit reset_stage2 = 0;
 
+  // Set while scan_mode is high. The block's ring domain then follows ring_rst_n at the next edge
+  // instead of two synchronizer stages later.
+  bit synchronizer_bypass = 0;
+
   // packets waiting to be sent
   logic [31:0] send_word [$];
   int          send_id [$];
@@ -135,7 +139,7 @@ module shf_tb_ring
       current_valid = 1;
       current_word = send_word.pop_front();
       current_id = send_id.pop_front();
-      current_ignored = !reset_stage2 || !ring_rst_n;
+      current_ignored = synchronizer_bypass ? !ring_rst_n : (!reset_stage2 || !ring_rst_n);
       void'(send_forced.pop_front());
 
       // The block reads the register at the next edge, before a ring reset can reach it
@@ -182,8 +186,9 @@ module shf_tb_ring
     end
 
     // Outputs while the ring is held in reset
-    if (!ring_rst_n && ring_cycle - reset_fall_cycle >= 3 && ring_out_valid) begin
-      fail($sformatf("ring cycle %0d: ring_out_valid high while ring_rst_n is low", ring_cycle));
+    if (!ring_rst_n && ring_cycle - reset_fall_cycle >= (synchronizer_bypass ? 1 : 3) && ring_out_valid) begin
+      fail($sformatf("ring cycle %0d: ring_out_valid high while ring_rst_n is low%s", ring_cycle,
+                     synchronizer_bypass ? " and scan_mode high" : ""));
       return;
     end
 
