@@ -260,7 +260,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off. The top's are from run 024 (commit 219eb3b), where it does not.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off, and run 026 repeated them exactly. The top's table below is from run 024 (commit 219eb3b). Run 026 (commit a286295), from which the top's views are written, gives setup +39.3 ps at SS in func and meets hold in func at every corner. In shift it misses hold by 3.6 ps at FF and 0.7 ps at TT on one endpoint, ``scan_in[17]`` into ``u_ring_node.out_valid/SI``, and its per-corner table has not been written out.
 
 .. list-table::
    :header-rows: 1
@@ -367,21 +367,21 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - ``clkbuf_regs_0_clk`` at (27.54, 4.86) um of the tile
    * - top, VDD
      - 1.9%
-     - 0.87% (6.06 mV)
-     - 1.08%
-     - ``hold33458`` at (484.6, 4.6) um, at the south edge by the east corner
+     - 0.93% (6.48 mV)
+     - 1.16%
+     - ``clkbuf_leaf_31_u_rf_capture.port1_clk`` at (490.0, 4.1) um, at the south edge by the east corner
    * - top, VSS
      - 1.9%
-     - 0.76% (5.33 mV)
-     - 0.95%
-     - ``sram_clock_buffer_6`` at (429.7, 67.0) um, in the east SRAM block
+     - 0.77% (5.42 mV)
+     - 0.97%
+     - ``clkbuf_1_0_1_clk_regs`` at (159.6, 68.6) um, in the west SRAM block
    * - both levels, worst rail
      - 2.4%
-     - 1.00% (VDD)
-     - 1.25%, against the limit of 3%
+     - 1.07% (VDD)
+     - 1.34%, against the limit of 3%
      -
 
-The tile's figures are from run 022 and the top's from run 024, from the sign-off run with the tiles' power counted (``--only power,ir``). The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in run 026, and the top's from the full sign-off of run 026, which counted the tiles' power (165.16 mW in all). The power by group above is from run 024 (165.06 mW), and has not been split again for run 026. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
@@ -406,87 +406,87 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``shf_tile/shf_tile.gds``
      - merged into the top's GDS as the cell ``shf_tile``
-     - run 022
+     - run 026
    * - abstract
      - tile
      - none
      - ``shf_tile/shf_tile.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 022
+     - run 026
    * - timing model
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 022
+     - run 026
    * - timing netlist
      - tile
      - none
      - ``shf_tile/shf_tile.v``
      - ``read_verilog`` and ``link_design shf_tile``, for flat timing with the SPEF
-     - run 022
+     - run 026
    * - physical netlist
      - tile
      - none
      - ``shf_tile/shf_tile_physical.v``
      - netlist for LVS and supply checks, read with the cell LEFs
-     - run 022
+     - run 026
    * - parasitics
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 022
+     - run 026
    * - constraints
      - tile
      - func, shift
      - ``shf_tile/shf_tile_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the tile's own timing in that mode
-     - run 022
+     - run 026
    * - layout
      - top
      - none
      - ``dibbler_shf/dibbler_shf.gds``
      - merged into the compute unit's GDS as the cell ``dibbler_shf``
-     - run 023
+     - run 026
    * - abstract
      - top
      - none
      - ``dibbler_shf/dibbler_shf.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 023
+     - run 026
    * - timing model
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 023
+     - run 026
    * - timing netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf.v``
      - ``read_verilog`` and ``link_design dibbler_shf``, with the SRAM view and the tile's timing model
-     - run 023
+     - run 026
    * - physical netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf_physical.v``
      - netlist for LVS and supply checks, read with the cell, SRAM and tile LEFs
-     - run 023
+     - run 026
    * - parasitics
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 023
+     - run 026
    * - constraints
      - top
      - func, shift
      - ``dibbler_shf/dibbler_shf_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the block's own timing in that mode
-     - run 023
+     - run 026
 
-The tile's views were written from its signed-off database (run 022). The top's were written from the final database of run 023, which is not signed off (its open items are in the README), with ``make handoff-top HANDOFF_TOP_ODB=... HANDOFF_TOP_GDS=...`` pointed at a copy of it, and every view read back. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
+Both levels' views were written by ``make handoff-tile`` and ``make handoff-top`` from the final databases of run 026 (commit a286295), and every view read back. The tile's database signs off there. The top's does not (its open items are in the README). The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
 
 The corners are those of the ASAP7 libraries: slow is SS, typical is TT and fast is FF, each with the LVT, RVT and SLVT cells. The top's views of every corner also read the SRAM's only (typical) view, which its SDC derates, and the tile's timing model of that corner from ``build/views``.
 

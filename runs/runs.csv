@@ -26,3 +26,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024-top-route-balance,219eb3b,dibbler_shf,GDS and sign-off with the tree balanced on the global route,0.051,0.000,-0.002,0,0,6435.4,61131
 025-clean-build,3c587e0,shf_tile,GDS and sign-off from an empty build folder,0.101,0.000,0.005,0,0,3094.8,30049
 025-clean-build,3c587e0,dibbler_shf,global route repair at a 30 ps hold margin (stopped),,,,,,,
+026-clean-build,a286295,shf_tile,GDS and sign-off from an empty build folder,0.101,0.000,0.005,0,0,3094.8,30049
+026-clean-build,a286295,dibbler_shf,GDS and sign-off from an empty build folder with the cell ECO,0.039,0.000,-0.004,0,0,6513.2,
