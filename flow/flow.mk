@@ -99,16 +99,20 @@ tile-route: tile-cts
 # Arguments: level, work folder, routed results, variant results, SDC, cells
 # (1 or 0), setup margin of the threshold swaps (ps)
 # A cell ECO whose detailed routing stops on a pin runs again once or twice,
-# with that pin's nets routed again as well (eco_reroute_nets.txt).
+# with that pin's nets routed again as well (eco_reroute_nets.txt). A second
+# cell pass repairs hold alone under sign-off's shift mode, whose ring chain
+# ports the flow's merged mode times on the wrong clock.
 # Arguments of eco_cells: level, work folder, SDC, variant results, settings
 ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
 ECO_CELL_INPUTS := flow/scripts/eco_hold.tcl
 eco_hold = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
-	  ECO_SDC=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=eco_hold $(5))
-eco_cells = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=eco_hold_extract) && \
+	  ECO_SDC=$(CURDIR)/$(3) $(5))
+eco_pass = $(call orfs,$(1),$(2),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=$(6)_extract) && \
 	{ $(eco_hold) || { test -s $(4)/eco_reroute_nets.txt && $(eco_hold); } || \
-	  { test -s $(4)/eco_reroute_nets.txt && $(eco_hold); }; } &&
+	  { test -s $(4)/eco_reroute_nets.txt && $(eco_hold); }; }
+eco_cells = $(call eco_pass,$(1),$(2),$(3),$(4),RUN_LOG_NAME_STEM=eco_hold $(5),eco_hold) && \
+	$(call eco_pass,$(1),$(2),$(3),$(4),RUN_LOG_NAME_STEM=eco_shift_hold SIGNOFF_MODE=shift ECO_HOLD_ONLY=1 $(5),eco_shift_hold) &&
 eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 	cp $(3)/5_route.odb $(3)/5_route.sdc $(4)/ && \
 	$(if $(filter 1,$(6)),$(call eco_cells,$(1),$(2),$(5),$(4),$(8))) \
@@ -126,12 +130,12 @@ ECO_CELLS ?= 0
 # The top repairs hold to 20 ps on the global route, and its cell ECO then
 # mends what routing took back: hold to 10 ps, which covers the few ps between
 # this extraction and sign-off's and the 5 ps between the tiles' views and
-# flat timing, clock pins over 75 ps at the slow corner (60 ps at typical),
+# flat timing, clock pins over 55 ps at the slow corner (60 ps at typical),
 # and port registers more than 45 ps from their mean (50 ps). Kept to these
 # few cells, its incremental routing stays short, where a repair to 30 ps
 # (2,408 buffers) stopped on a pin without access (DRT-1231, run 024).
 TOP_ECO_CELLS ?= 1
-TOP_ECO_HOLD := ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_PS=75 ECO_PORT_SKEW_PS=45
+TOP_ECO_HOLD := ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45
 
 # The top swaps every cell on a path within 50 ps of setup to SLVT. Its view of
 # the tiles read +6.7 ps on a path into tile 7 that flat timing put at -50.1 ps

@@ -3,6 +3,8 @@
 namespace eval eco_clock {
   variable slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 75.0}]
   variable port_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 45.0}]
+  # Nets whose pins changed, for eco_hold.tcl to route again
+  variable touched {}
 
   proc driver_of {pin} {
     set net [get_nets -quiet -of_objects $pin]
@@ -14,6 +16,35 @@ namespace eval eco_clock {
       return ""
     }
     return [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+  }
+
+  proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  # Root name of the tree that a clock net belongs to, as the tree builder
+  # names its nets, found through any buffers that repair put below the tree
+  proc tree_root {net} {
+    for {set step 0} {$step < 6} {incr step} {
+      if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+_\d+)_(.+)$} [$net getName] -> root]} {
+        return $root
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
   }
 
   # Buffers, inverters and clock gates of the tree, not registers or blocks
@@ -34,23 +65,6 @@ namespace eval eco_clock {
       return $master
     }
     return $stem$vt
-  }
-
-  # Next drive strength of the same cell and flavor, or the cell itself
-  proc stronger {master} {
-    if {![regexp {^([A-Z0-9]+x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem size suffix tail]} {
-      return $master
-    }
-    set best $master
-    set best_size 1000
-    foreach cell [get_lib_cells -quiet */$stem*$tail] {
-      set name [get_name $cell]
-      if {[regexp "^${stem}(\\d+)f?${tail}\$" $name -> other] && $other > $size && $other < $best_size} {
-        set best $name
-        set best_size $other
-      }
-    }
-    return $best
   }
 
   proc replace {inst target} {
@@ -132,7 +146,118 @@ namespace eval eco_clock {
     return [expr {[llength $slow] + [llength $outliers]}]
   }
 
+  # Hang late port registers that sit behind a repair buffer below their leaf
+  # on the nearest leaf of their own tree
+  # The tree's long-wire repair put a buffer in front of a port register 207 um
+  # from its leaf, which clocked it 88 ps after the mean of the port registers,
+  # while four leaves of the same tree lay within 14 um of it (run 026).
+  proc rehome {} {
+    variable touched
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver ne ""} {
+        dict lappend leaves $root [list $net {*}[[$driver getInst] getLocation]]
+      }
+    }
+    set moved 0
+    set removed 0
+    foreach item [port_outliers] {
+      lassign $item pin offset
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver [driver_iterm $net]
+      if {$offset <= 0 || $driver eq "" || [string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set root [tree_root $net]
+      if {$root eq "" || ![dict exists $leaves $root]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance [expr {40 * $dbu}]
+      foreach leaf [dict get $leaves $root] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      puts [format "eco_clock: %s from %s to %s, %.1f um from its driver" [get_full_name $pin] \
+        [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+      $iterm disconnect
+      $iterm connect $best
+      dict set touched [$best getName] 1
+      incr moved
+
+      # Remove the buffer that is left without loads
+      set driver [driver_iterm $net]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $driver ne "" && [clock_cell [$driver getInst]]} {
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        if {$input ne "NULL"} {
+          dict set touched [$input getName] 1
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+      } else {
+        dict set touched [$net getName] 1
+      }
+    }
+    puts "eco_clock: $moved port registers moved to a leaf of their tree, $removed buffers left without loads removed"
+  }
+
+  # Give the clock pins over the slew limit a buffer of their own beside them
+  # Their slew comes from the long wire of a tree net above the leaves, so that
+  # more drive at its source did not help (run 026).
+  proc split_slow {} {
+    variable touched
+    set block [ord::get_db_block]
+    set groups {}
+    foreach item [slow_pins] {
+      set iterm [sta::sta_to_db_pin [lindex $item 0]]
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set index 0
+    dict for {name iterms} $groups {
+      set net [$block findNet $name]
+      set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+      set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+      set buffer [odb::dbInst_create $block $master eco_clock_buffer_$index]
+      set output [odb::dbNet_create $block eco_clock_net_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set touched $name 1
+      puts "eco_clock: [llength $iterms] clock pins of $name moved to eco_clock_buffer_$index"
+      incr index
+    }
+  }
+
   proc repair {} {
+    rehome
+    split_slow
+
     # Move the leaves of port registers outside the limit by flavor
     # A late register's leaf driver goes to SLVT, an early one's to RVT.
     set swapped 0
@@ -146,20 +271,6 @@ namespace eval eco_clock {
     }
     puts "eco_clock: $swapped leaf drivers of port registers swapped"
 
-    # Give the drivers of slow clock pins more drive, first by flavor, then by size
-    foreach step {flavor size} {
-      set changed 0
-      foreach item [slow_pins] {
-        set driver [driver_of [lindex $item 0]]
-        if {$driver eq "" || ![clock_cell $driver]} {
-          continue
-        }
-        set master [[$driver getMaster] getName]
-        set target [expr {$step eq "flavor" ? [flavor $master SL] : [stronger $master]}]
-        incr changed [replace $driver $target]
-      }
-      puts "eco_clock: $changed drivers of slow clock pins changed by $step"
-    }
     puts "eco_clock: [llength [slow_pins]] register clock pins over the limit left, [llength [port_outliers]] port registers beyond it"
   }
 }

@@ -23,9 +23,17 @@ set slews [sta::max_slew_violation_count]
 puts "eco_hold: $slews pins over the slew limit, $misses hold endpoints under $margin ps"
 report_worst_slack -min
 
+# Repair only hold in a pass under one of sign-off's modes
+# The flow's constraints time scan_in[17] against clk, while it reaches a
+# ring_clk flop, so the hold of that path showed only in shift mode (run 026).
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+if {$hold_only} {
+  set slews 0
+}
+
 # Count the level's own clock repairs, if it has any
 set clock_repairs 0
-if {[info exists ::env(ECO_CLOCK_TCL)]} {
+if {!$hold_only && [info exists ::env(ECO_CLOCK_TCL)]} {
   source $::env(ECO_CLOCK_TCL)
   set clock_repairs [eco_clock::count]
 }
@@ -47,11 +55,13 @@ if {$clock_repairs > 0} {
   eco_clock::repair
 }
 
-# Add delay cells on the global route's wires
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+# Repair slew with buffers, and hold with delay cells, on the global route's wires
+# The delay cells are freed only after the slew repair, which otherwise used
+# them as wire buffers and left their loads at 0.344 ns (run 026).
 if {$slews > 0} {
   repair_design -slew_margin 10
 }
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {$misses > 0} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20
 }
@@ -188,6 +198,16 @@ dict for {name neighbor} $beside {
       continue
     }
     dict set rerouted [$net getName] $net
+  }
+}
+
+# Route again the clock nets whose pins the clock repair moved
+if {$clock_repairs > 0} {
+  foreach name [dict keys $eco_clock::touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set rerouted $name $net
+    }
   }
 }
 set stopped_file $::env(RESULTS_DIR)/eco_reroute_nets.txt
