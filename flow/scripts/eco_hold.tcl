@@ -1,7 +1,21 @@
 # Slew and hold repair with new cells on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# Repair only hold in a pass under one of sign-off's modes
+# The flow's constraints time scan_in[17] against clk, while it reaches a
+# ring_clk flop, so the hold of that path showed only in shift mode (run 026).
+# Such a pass loads no constraints before the mode's own: read over the flow's,
+# the shift mode's stopped OpenSTA on an input delay's reference pin (ORD-2018).
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+if {$hold_only} {
+  set channel [open $::env(RESULTS_DIR)/eco_mode.sdc w]
+  puts $channel "# constraints are read from ECO_SDC"
+  close $channel
+  load_design 5_route.odb eco_mode.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 set block [ord::get_db_block]
 
 # Read the constraints again with the tree built
@@ -23,10 +37,7 @@ set slews [sta::max_slew_violation_count]
 puts "eco_hold: $slews pins over the slew limit, $misses hold endpoints under $margin ps"
 report_worst_slack -min
 
-# Repair only hold in a pass under one of sign-off's modes
-# The flow's constraints time scan_in[17] against clk, while it reaches a
-# ring_clk flop, so the hold of that path showed only in shift mode (run 026).
-set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+# Leave slew to the first pass
 if {$hold_only} {
   set slews 0
 }
