@@ -40,3 +40,9 @@ drop-map:
 	@test -s $(DROP_IR_DIR)/VDD.voltage.csv || { echo "drop-map: no $(DROP_IR_DIR)/VDD.voltage.csv (make signoff-top)"; exit 1; }
 	python3 scripts/drop_map.py $(DROP_IR_DIR)/VDD.voltage.csv $(DROP_IR_DIR)/VSS.voltage.csv \
 	  --out $(PICTURE_DIR)/top_drop.png --width 512 --height 320 --scale 1
+
+# Timing by level, mode and corner, and the top's power by group, from the last sign-off runs
+.PHONY: tables
+tables:
+	$(PYTHON) scripts/timing_table.py tile=build/signoff/shf_tile top=build/signoff/dibbler_shf
+	$(PYTHON) scripts/power_groups.py

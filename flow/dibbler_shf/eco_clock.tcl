@@ -3,8 +3,10 @@
 namespace eval eco_clock {
   variable slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 75.0}]
   variable port_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 45.0}]
-  # Nets whose pins changed, for eco_hold.tcl to route again
+  variable input_limit [expr {[info exists ::env(ECO_CLOCK_INPUT_SLEW_PS)] ? $::env(ECO_CLOCK_INPUT_SLEW_PS) : 280.0}]
+  # Nets whose pins changed and cells that moved, for eco_hold.tcl to route again
   variable touched {}
+  variable moved {}
 
   proc driver_of {pin} {
     set net [get_nets -quiet -of_objects $pin]
@@ -135,7 +137,9 @@ namespace eval eco_clock {
     variable slew_limit
     set slow [slow_pins]
     set outliers [port_outliers]
-    puts [format "eco_clock: %d register clock pins over %.0f ps at the slow corner" [llength $slow] $slew_limit]
+    set far [far_drivers]
+    puts [format "eco_clock: %d register clock pins over %.0f ps at the slow corner, %d tree buffers far from loads over the input limit" \
+      [llength $slow] $slew_limit [llength $far]]
     foreach item [lrange [lsort -real -decreasing -index 1 $slow] 0 19] {
       lassign $item pin slew
       set driver [driver_of $pin]
@@ -143,7 +147,75 @@ namespace eval eco_clock {
       puts [format "eco_clock:   %s %.1f ps, driver %s (%s), %d pins on %s" [get_full_name $pin] $slew \
         [$driver getName] [[$driver getMaster] getName] [llength [get_pins -of_objects $net]] [get_full_name $net]]
     }
-    return [expr {[llength $slow] + [llength $outliers]}]
+    return [expr {[llength $slow] + [llength $outliers] + [llength $far]}]
+  }
+
+  # Tree buffers whose load pins exceed the input limit, with their loads' centre
+  proc far_drivers {} {
+    variable input_limit
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {$worst <= $input_limit} {
+        continue
+      }
+      set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
+        lappend found [list [$driver getInst] $x $y $worst]
+      }
+    }
+    return $found
+  }
+
+  # Move tree buffers that lie far from all their loads to the loads' centre
+  # A branch buffer of the converter's gated clock sat 115 um below its 15 leaf
+  # buffers, whose inputs reached 0.3225 ns of slew at FF against 0.32 (run 027).
+  # Moved, it drives a short net, and its own input takes the long wire with a
+  # single load.
+  proc move_far_drivers {} {
+    variable touched
+    variable moved
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach item [far_drivers] {
+      lassign $item inst x y worst
+      lassign [$inst getLocation] old_x old_y
+      puts [format "eco_clock: %s moved %.1f um to the centre of its loads, worst load slew %.1f ps" [$inst getName] \
+        [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}] $worst]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set moved [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    puts "eco_clock: [dict size $moved] tree buffers moved to their loads"
   }
 
   # Hang late port registers that sit behind a repair buffer below their leaf
@@ -255,6 +327,7 @@ namespace eval eco_clock {
   }
 
   proc repair {} {
+    move_far_drivers
     rehome
     split_slow
 

@@ -66,9 +66,40 @@ if {$clock_repairs > 0} {
   eco_clock::repair
 }
 
+# Drive long nets from buffers rather than delay cells
+# The global route's repair used HB1xp67 delay cells as wire buffers on nets
+# of 86 um, whose loads stayed at 0.344 ns through the slew repair below, which
+# only resized them (runs 026 and 027). A delay cell whose load pins see more
+# than 200 ps drives such a wire (a hold buffer's short net stays far below),
+# and becomes a buffer of the same flavor.
+set delay_cells 0
+if {$slews > 0} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^HB\dxp67_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > 200} {
+      replace_cell [$inst getName] [lindex [get_lib_cells */BUFx4f_ASAP7_75t_$flavor] 0]
+      incr delay_cells
+    }
+  }
+  puts "eco_hold: $delay_cells delay cells on long nets made buffers"
+}
+
 # Repair slew with buffers, and hold with delay cells, on the global route's wires
-# The delay cells are freed only after the slew repair, which otherwise used
-# them as wire buffers and left their loads at 0.344 ns (run 026).
+# The delay cells are freed only after the slew repair, so that it does not
+# use them as wire buffers.
 if {$slews > 0} {
   repair_design -slew_margin 10
 }
@@ -133,7 +164,8 @@ set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $existing $name] || [layout_of [dict get $existing $name]] ne [layout_of $master]} {
+  if {![dict exists $existing $name] || [layout_of [dict get $existing $name]] ne [layout_of $master]
+      || ($clock_repairs > 0 && [dict exists $eco_clock::moved $name])} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

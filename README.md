@@ -68,7 +68,7 @@ The project's own scripts cover what the command does not measure:
 | Check | Script | Target |
 |---|---|---|
 | Flat timing across the hierarchy, setup at SS and hold at SS and FF | `scripts/checks/flat_timing.tcl` | `make checks` |
-| SLVT share of cells | at most 35% | 0.2% of 302,302 (tile 0.2%, top 0.6%) | `make checks`, runs/026 | met |
+| SLVT share of cells, at most 35% | `scripts/checks/vt_share.py` | `make checks` |
 | Skew and insertion delay at the port registers | `scripts/checks/port_clock.tcl` | `make checks` |
 | Utilization (the tile at 51 to 53% after placement), outline ratio, keep-out free of cells and of M1 to M7 shapes, pin edges, macro orientation, channels between tiles, routing layers, scan chains | `scripts/check_floorplan.py` | `make check-floorplan` (placed), `make check-layout` (final) |
 | Scan shift through every chain of the final netlists | `tests/scan/scan_flush.py` | `make scan-flush` |
