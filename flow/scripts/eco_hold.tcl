@@ -18,6 +18,12 @@ if {$hold_only} {
 }
 set block [ord::get_db_block]
 
+# Bar the cells that the flow excludes
+# ORFS sets them in each stage's script rather than in load_design, and without
+# them the slew repair below took HB1xp67 delay cells as wire buffers on nets of
+# 86 um, whose loads then reached 0.344 ns (runs 026 and 027).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -66,40 +72,8 @@ if {$clock_repairs > 0} {
   eco_clock::repair
 }
 
-# Drive long nets from buffers rather than delay cells
-# The global route's repair used HB1xp67 delay cells as wire buffers on nets
-# of 86 um, whose loads stayed at 0.344 ns through the slew repair below, which
-# only resized them (runs 026 and 027). A delay cell whose load pins see more
-# than 200 ps drives such a wire (a hold buffer's short net stays far below),
-# and becomes a buffer of the same flavor.
-set delay_cells 0
-if {$slews > 0} {
-  foreach inst [$block getInsts] {
-    if {![regexp {^HB\dxp67_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$worst > 200} {
-      replace_cell [$inst getName] [lindex [get_lib_cells */BUFx4f_ASAP7_75t_$flavor] 0]
-      incr delay_cells
-    }
-  }
-  puts "eco_hold: $delay_cells delay cells on long nets made buffers"
-}
-
 # Repair slew with buffers, and hold with delay cells, on the global route's wires
-# The delay cells are freed only after the slew repair, so that it does not
-# use them as wire buffers.
+# The delay cells are freed only after the slew repair.
 if {$slews > 0} {
   repair_design -slew_margin 10
 }
