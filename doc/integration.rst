@@ -260,11 +260,11 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The tile's figures are from run 022 (commit 3d39b09), where it signs off, and run 026 repeated them exactly. The top's table below is from run 024 (commit 219eb3b). Run 026 (commit a286295), from which the top's views are written, gives setup +39.3 ps at SS in func and meets hold in func at every corner. In shift it misses hold by 3.6 ps at FF and 0.7 ps at TT on one endpoint, ``scan_in[17]`` into ``u_ring_node.out_valid/SI``, and its per-corner table has not been written out.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 027: the tile's at commit 388d745, and the top's at commit 356d462, whose cell ECO closes hold in shift. In shift the clock period is 10 ns, so setup has several nanoseconds to spare. The tile signs off. The top misses only the slew limit on 5 pins (see the README), so its figures are those of a layout that is not signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 8 8 13 62
+   :widths: 9 8 8 15 60
 
    * - Level
      - Mode
@@ -275,46 +275,66 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
      - func
      - SS
      - +101.3, +12.1 ps
-     - ``element_q[51][0]`` to ``output_q[0][92]``; ``stage_select[342]`` to ``select_q[1][150]``
+     - ``element_q[51][0]`` to ``output_q[0][92]/D``; ``stage_select[342]`` to ``select_q[1][150]/D``
    * - tile
      - func
      - TT
-     - +309.5, +12.3 ps
-     - ``stage_data[185]`` to ``element_q[46][1]``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
+     - +283.3, +12.3 ps
+     - ``xbar_valid`` to ``xbar_valid``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
    * - tile
      - func
      - FF
      - +324.2, +5.1 ps
-     - ``stage_data[172]`` to ``element_q[43][0]``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
+     - ``stage_data[172]`` to ``element_q[43][0]/D``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
    * - tile
      - shift
-     - SS, TT, FF
-     - over +5.19 ns, as func
-     - ``stage_valid`` to the input clock gate's enable; hold as func
+     - SS
+     - +5186.4, +12.1 ps
+     - ``xbar_valid`` to ``xbar_valid``; ``stage_select[342]`` to ``select_q[1][150]/D``
+   * - tile
+     - shift
+     - TT
+     - +5274.6, +12.3 ps
+     - ``stage_valid`` to ``u_input_gate.u_icg/ENA``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
+   * - tile
+     - shift
+     - FF
+     - +5315.0, +5.1 ps
+     - ``stage_valid`` to ``u_input_gate.u_icg/ENA``; ``output_q[1][127]`` to ``select_q[1][164]/SI``
    * - top
      - func
      - SS
-     - +51.2, -2.5 ps
-     - ``rf1_gnt`` to ``u_cmd_queue.start_q[2]``; ``scan_in[2]`` to ``u_cmd_queue.g_entry[3].entry_q[10]/SI`` (1 endpoint misses)
+     - +38.2, +12.0 ps
+     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready/D``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
    * - top
      - func
      - TT
-     - +180.4, +14.4 ps
-     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready``; ``scan_in[2]`` to ``u_cmd_queue.g_entry[3].entry_q[10]/SI``
+     - +158.2, +15.7 ps
+     - ``cmd_valid`` to ``u_cmd_queue.g_entry[7].u_gate.u_icg/ENA``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
    * - top
      - func
      - FF
-     - +234.0, +2.3 ps
-     - ``u_round_prep.round_bit[20]`` to ``scan_lockup_3/D``; tile 6's ``xbar_data[8]`` to ``u_convert.high_q[40]``
+     - +210.4, +10.7 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
    * - top
      - shift
-     - SS, TT, FF
-     - over +4.61 ns; -2.5 (SS), +5.0 (TT), +0.9 ps (FF)
-     - ``scan_lockup_14`` to tile 7's ``scan_in[0]``; at TT and FF ``scan_in[17]`` to ``u_ring_node.out_valid/SI``
+     - SS
+     - +4631.4, +12.0 ps
+     - ``scan_lockup_6`` to ``g_tile[3].u_tile/scan_in[0]``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+   * - top
+     - shift
+     - TT
+     - +4718.3, +15.7 ps
+     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+   * - top
+     - shift
+     - FF
+     - +4748.9, +10.7 ps
+     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
 
-The port budgets are met at every interface of the top in func at every corner: the worst output is ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The scan input above is the only miss. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
+The worst setup path of the top at SS is itself a port path: ``cmd_valid``, with its 500 ps budget, into ``u_cmd_queue.cmd_ready`` at +38.2 ps. The port budgets were last read one by one in run 024, where every interface of the top met them in func at every corner. The worst output was ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
 
-Flat timing on both levels' final netlists and extracted wires (run 024) gives setup +29.4 ps at SS, hold +15.8 ps at SS and -2.8 ps at FF on one endpoint, from tile 6's ``output_q[0][8]`` into ``u_convert.high_q[40]``, which the top's own reading with the tile's view puts at +2.3 ps. The top's port registers lie within 51.2 ps of their mean at SS, against 50 ps, and the tile copies' port registers within 43.0 ps of theirs. The copies' means (598.7 to 638.6 ps at SS) lie after the top's (583.3 ps).
+Flat timing on both levels' final netlists and extracted wires (run 027) gives setup +8.8 ps at SS, hold +12.0 ps at SS and +3.3 ps at FF. The top's port registers lie within 34.2 ps of their mean at SS, against 50 ps. The tile copies' port registers lie within 51.4 ps of the mean of all copies at SS, because the copies' means (602.8 to 646.1 ps at SS) spread by 43 ps, and this is the one own check that fails (``port_clock``).
 
 Power and static drop at peak load
 ----------------------------------
@@ -339,10 +359,10 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - clock buffers, clock gates and the SRAM and tile clock buffers of the top
    * - other top logic
      - 21.9 mW
-     - every other top cell, the 2,590 hold buffers of the global route's repair among them
+     - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
      - 165.1 mW
-     - sign-off's total, 165.06 mW (run 024)
+     - sign-off's total, 165.14 mW (run 027)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -381,7 +401,7 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - 1.34%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in run 026, and the top's from the full sign-off of run 026, which counted the tiles' power (165.16 mW in all). The power by group above is from run 024 (165.06 mW), and has not been split again for run 026. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 and 027, and the top's drop from the full sign-off of run 026 (165.16 mW in all). Run 027 changed a few hundred cells of the top and read the same drop (0.93%, 6.48 mV on VDD). The power by group above is written by ``make tables`` from run 027's sign-off (165.14 mW), with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%

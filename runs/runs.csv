@@ -28,3 +28,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025-clean-build,3c587e0,dibbler_shf,global route repair at a 30 ps hold margin (stopped),,,,,,,
 026-clean-build,a286295,shf_tile,GDS and sign-off from an empty build folder,0.101,0.000,0.005,0,0,3094.8,30049
 026-clean-build,a286295,dibbler_shf,GDS and sign-off from an empty build folder with the cell ECO,0.039,0.000,-0.004,0,0,6513.2,
+027-top-eco-clock,388d745,shf_tile,sign-off on run 026's tile (also --release at 356d462),0.101,0.000,0.005,0,0,3094.8,30049
+027-top-eco-clock,356d462,dibbler_shf,cell ECO with clock repairs and a shift-mode hold pass,0.038,0.000,0.011,0,0,6513.2,61912
