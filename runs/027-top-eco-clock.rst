@@ -110,4 +110,4 @@ The own checks were run on this run's sign-off folder, copied aside, while the n
    port_clock: tile clk      SS  mean  630.2 ps,  4752 port registers  578.8 to  661.0 ps, skew  82.3 ps,  51.4 ps from the mean (at most 50.0)  FAIL
    port_clock: clk SS  tile copies' mean 602.8 to 646.1 ps, top's mean 585.0 ps
 
-The copies' mean arrivals spread by 43 ps, so the earliest copy's earliest port registers lie 51.4 ps before the mean of all copies, although each copy's own spread is the tile's 24 ps. The post-tree balance holds each tile's clock tap to 15 ps of its target on the placement's estimate. This miss is left open, and the balance of the copies is the place to close it.
+The copies' mean arrivals spread by 43 ps, so the earliest copy's earliest port registers lie 51.4 ps before the mean of all copies, although each copy's own spread is the tile's 24 ps. The post-tree balance holds each tile's clock tap to 15 ps of its target on the placement's estimate. A probe on run 026's routed top, with the ECO's extraction, reads the tiles' clock pins from 393.6 ps (tile 7) to 450.4 ps (tile 3) at SS, with the other six between 422.1 and 444.0 ps, so tile 7's clock buffer hangs on a tap about 35 ps before the others' mean. This miss is left open. The ECO can close it by moving tile 7's clock buffer to a later tap, as the post-tree balance does.
