@@ -260,7 +260,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 027: the tile's at commit 388d745, and the top's at commit 356d462, whose cell ECO closes hold in shift. In shift the clock period is 10 ns, so setup has several nanoseconds to spare. The tile signs off. The top misses only the slew limit on 5 pins (see the README), so its figures are those of a layout that is not signed off.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 028 at commit f45f0b5, where both levels sign off: the tile's on run 026's tile, which run 028 did not change, and the top's on the layout of its cell ECO. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
 
 .. list-table::
    :header-rows: 1
@@ -304,37 +304,37 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - func
      - SS
-     - +38.2, +12.0 ps
-     - ``cmd_valid`` to ``u_cmd_queue.cmd_ready/D``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+     - +53.2, +19.4 ps
+     - ``rf1_rdata[724]`` to ``u_rf_capture.port1_data[724]/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - TT
-     - +158.2, +15.7 ps
-     - ``cmd_valid`` to ``u_cmd_queue.g_entry[7].u_gate.u_icg/ENA``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+     - +157.8, +19.1 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - FF
-     - +210.4, +10.7 ps
+     - +199.5, +10.7 ps
      - ``opd_credit`` to ``credit_return_q/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
    * - top
      - shift
      - SS
-     - +4631.4, +12.0 ps
-     - ``scan_lockup_6`` to ``g_tile[3].u_tile/scan_in[0]``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+     - +4627.8, +19.4 ps
+     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - TT
-     - +4718.3, +15.7 ps
-     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[816]`` to ``u_operand_out.upper_q[160]/SI``
+     - +4688.4, +19.1 ps
+     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - FF
-     - +4748.9, +10.7 ps
+     - +4723.5, +10.7 ps
      - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
 
-The worst setup path of the top at SS is itself a port path: ``cmd_valid``, with its 500 ps budget, into ``u_cmd_queue.cmd_ready`` at +38.2 ps. The port budgets were last read one by one in run 024, where every interface of the top met them in func at every corner. The worst output was ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
+The top's worst setup path at SS is a port path: ``rf1_rdata[724]``, with its 400 ps budget, into its capture register at +53.2 ps. The port budgets were last read one by one in run 024, where every interface of the top met them in func at every corner. The worst output was ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
 
-Flat timing on both levels' final netlists and extracted wires (run 027) gives setup +8.8 ps at SS, hold +12.0 ps at SS and +3.3 ps at FF. The top's port registers lie within 34.2 ps of their mean at SS, against 50 ps. The tile copies' port registers lie within 51.4 ps of the mean of all copies at SS, because the copies' means (602.8 to 646.1 ps at SS) spread by 43 ps, and this is the one own check that fails (``port_clock``).
+Flat timing on both levels' final netlists and extracted wires (run 028) gives setup +33.7 ps at SS, hold +19.4 ps at SS and +3.3 ps at FF. The top's port registers lie within 37.3 ps of their mean at SS, against 50 ps. The tile copies' port registers lie within 51.4 ps of the mean of all copies at SS, because the copies' means (602.8 to 646.1 ps at SS) spread by 43 ps, and this is the one own check that fails (``port_clock``). Tile 7, at the east end of the row, is clocked 35.6 ps before the tiles' mean.
 
 Power and static drop at peak load
 ----------------------------------
@@ -358,11 +358,11 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - 3.9 mW
      - clock buffers, clock gates and the SRAM and tile clock buffers of the top
    * - other top logic
-     - 21.9 mW
+     - 22.0 mW
      - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
      - 165.1 mW
-     - sign-off's total, 165.14 mW (run 027)
+     - sign-off's total, 165.16 mW (run 028)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -401,7 +401,7 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - 1.34%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in runs 026 and 027, and the top's drop from the full sign-off of run 026 (165.16 mW in all). Run 027 changed a few hundred cells of the top and read the same drop (0.93%, 6.48 mV on VDD). The power by group above is written by ``make tables`` from run 027's sign-off (165.14 mW), with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 to 028, and the top's from the sign-off of run 028 (165.16 mW in all), which read the same drop as run 026 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 028's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
@@ -468,45 +468,45 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``dibbler_shf/dibbler_shf.gds``
      - merged into the compute unit's GDS as the cell ``dibbler_shf``
-     - run 026
+     - run 028
    * - abstract
      - top
      - none
      - ``dibbler_shf/dibbler_shf.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 026
+     - run 028
    * - timing model
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 026
+     - run 028
    * - timing netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf.v``
      - ``read_verilog`` and ``link_design dibbler_shf``, with the SRAM view and the tile's timing model
-     - run 026
+     - run 028
    * - physical netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf_physical.v``
      - netlist for LVS and supply checks, read with the cell, SRAM and tile LEFs
-     - run 026
+     - run 028
    * - parasitics
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 026
+     - run 028
    * - constraints
      - top
      - func, shift
      - ``dibbler_shf/dibbler_shf_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the block's own timing in that mode
-     - run 026
+     - run 028
 
-Both levels' views were written by ``make handoff-tile`` and ``make handoff-top`` from the final databases of run 026 (commit a286295), and every view read back. The tile's database signs off there. The top's does not (its open items are in the README). The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
+The tile's views were written by ``make handoff-tile`` from the final database of run 026 (commit a286295), which run 028 did not change, and the top's by ``make handoff-top`` from that of run 028 (commit f45f0b5). Every view read back. Both databases sign off. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
 
 The corners are those of the ASAP7 libraries: slow is SS, typical is TT and fast is FF, each with the LVT, RVT and SLVT cells. The top's views of every corner also read the SRAM's only (typical) view, which its SDC derates, and the tile's timing model of that corner from ``build/views``.
 

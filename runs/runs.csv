@@ -30,3 +30,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026-clean-build,a286295,dibbler_shf,GDS and sign-off from an empty build folder with the cell ECO,0.039,0.000,-0.004,0,0,6513.2,
 027-top-eco-clock,388d745,shf_tile,sign-off on run 026's tile (also --release at 356d462),0.101,0.000,0.005,0,0,3094.8,30049
 027-top-eco-clock,356d462,dibbler_shf,cell ECO with clock repairs and a shift-mode hold pass,0.038,0.000,0.011,0,0,6513.2,61912
+028-top-signoff,f45f0b5,dibbler_shf,cell ECO with the flow's excluded cells and tree buffers moved to their loads; SIGNOFF PASS,0.053,0.000,0.011,0,0,6497.3,61912
