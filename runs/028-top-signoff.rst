@@ -104,4 +104,4 @@ The ECO does not touch the tiles' clock buffers, so the copies' spread is that o
 Time
 ----
 
-The run took 2 hours 20 minutes with a peak resident memory of 31.6 GB (GNU time): 40 minutes for the first cell pass, 30 for the shift pass, 2 for the threshold ECO, 8 for the final report and GDS, 43 for sign-off with eight jobs and 17 for ``check-layout``, ``scan-flush`` and the own checks. ``make handoff-top`` then wrote and read back every view of the top from this run in 15 minutes, and ``make pictures-top`` and ``make drop-map`` drew the committed pictures from it.
+The run took 2 hours 20 minutes with a peak resident memory of 31.6 GB (GNU time): 40 minutes for the first cell pass, 30 for the shift pass, 2 for the threshold ECO, 8 for the final report and GDS, 43 for sign-off with eight jobs and 17 for ``check-layout``, ``scan-flush`` and the own checks. ``make handoff-top`` then wrote and read back every view of the top from this run in 15 minutes, and ``make pictures-top`` and ``make drop-map`` drew the committed pictures from it. ``signoff run signoff/dibbler_shf.toml --release`` on this layout, at commit c7c707e, gave ``SIGNOFF PASS dibbler_shf: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` in 53 minutes. The release bars do not read the own checks, so ``port_clock`` still keeps the design from being signed off.

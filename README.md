@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: both levels give SIGNOFF PASS; one own check open; no release.** The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. The tile `shf_tile` signs off in runs 026 to 028, and `--release` passes on it at commit 356d462. The top `dibbler_shf` gives SIGNOFF PASS in run 028 at commit f45f0b5: setup +53.2 ps at SS, hold +10.7 ps at FF in both modes, and DRC, LVS, routing, equivalence, slew, clocks and IR drop pass. The own check `port_clock` fails on the tile copies' port registers (51.4 ps from the mean of all copies at SS, against 50 ps), because tile 7 is clocked 35.6 ps before the other tiles, so `make signoff` ends in FAIL and the design is not signed off. Run 028 started from run 026's routed top, because the stages before the cell ECO had unchanged inputs, and `make signoff` has not yet run from an empty build folder at this commit; its last such run (run 026, commit a286295) took 5 hours 56 minutes. Release 1.0 is not made, because the design is not signed off. The RTL is frozen.
+**Status: both levels give SIGNOFF PASS; one own check open; no release.** The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. The tile `shf_tile` signs off in runs 026 to 028, and `--release` passes on it at commit 356d462. The top `dibbler_shf` gives SIGNOFF PASS in run 028 at commit f45f0b5, and `--release` passes on that layout at commit c7c707e: setup +53.2 ps at SS, hold +10.7 ps at FF in both modes, and DRC, LVS, routing, equivalence, slew, clocks and IR drop pass. The own check `port_clock` fails on the tile copies' port registers (51.4 ps from the mean of all copies at SS, against 50 ps), because tile 7 is clocked 35.6 ps before the other tiles, so `make signoff` ends in FAIL and the design is not signed off. Run 028 started from run 026's routed top, because the stages before the cell ECO had unchanged inputs, and `make signoff` has not yet run from an empty build folder at this commit; its last such run (run 026, commit a286295) took 5 hours 56 minutes. Release 1.0 is not made, because the design is not signed off. The RTL is frozen.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -15,7 +15,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed) | 3d39b09, runs/022 | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1 | a286295, runs/026 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 026 and 027), also with `--release` (run 027) | 356d462, runs/027 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | f45f0b5, runs/028 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | f45f0b5 and c7c707e, runs/028 | met |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack | 3d39b09, runs/022 | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | 3d39b09, runs/022 | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | 3d39b09, runs/022 | met |
