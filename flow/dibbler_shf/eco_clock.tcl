@@ -4,6 +4,7 @@ namespace eval eco_clock {
   variable slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 75.0}]
   variable port_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 45.0}]
   variable input_limit [expr {[info exists ::env(ECO_CLOCK_INPUT_SLEW_PS)] ? $::env(ECO_CLOCK_INPUT_SLEW_PS) : 280.0}]
+  variable tile_tolerance [expr {[info exists ::env(ECO_TILE_TOLERANCE_PS)] ? $::env(ECO_TILE_TOLERANCE_PS) : 10.0}]
   # Nets whose pins changed and cells that moved, for eco_hold.tcl to route again
   variable touched {}
   variable moved {}
@@ -138,8 +139,9 @@ namespace eval eco_clock {
     set slow [slow_pins]
     set outliers [port_outliers]
     set far [far_drivers]
-    puts [format "eco_clock: %d register clock pins over %.0f ps at the slow corner, %d tree buffers far from loads over the input limit" \
-      [llength $slow] $slew_limit [llength $far]]
+    set early [early_tiles]
+    puts [format "eco_clock: %d register clock pins over %.0f ps at the slow corner, %d tree buffers far from loads over the input limit, %d tiles clocked early" \
+      [llength $slow] $slew_limit [llength $far] [llength $early]]
     foreach item [lrange [lsort -real -decreasing -index 1 $slow] 0 19] {
       lassign $item pin slew
       set driver [driver_of $pin]
@@ -147,7 +149,97 @@ namespace eval eco_clock {
       puts [format "eco_clock:   %s %.1f ps, driver %s (%s), %d pins on %s" [get_full_name $pin] $slew \
         [$driver getName] [[$driver getMaster] getName] [llength [get_pins -of_objects $net]] [get_full_name $net]]
     }
-    return [expr {[llength $slow] + [llength $outliers] + [llength $far]}]
+    return [expr {[llength $slow] + [llength $outliers] + [llength $far] + [llength $early]}]
+  }
+
+  # Latest arrival at an instance terminal at the slow corner
+  proc arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[get_property $pin arrival_max_rise] * 1.0}]
+  }
+
+  # Tile clock pins more than the tolerance before the mean of the other
+  # tiles' pins, as {pin target}
+  proc early_tiles {} {
+    variable tile_tolerance
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "shf_tile"} {
+        dict set pins [$inst getName] [$inst findITerm clk]
+      }
+    }
+    set arrivals [dict map {name iterm} $pins {arrival $iterm}]
+    set total [tcl::mathop::+ {*}[dict values $arrivals]]
+    set found {}
+    dict for {name iterm} $pins {
+      set now [dict get $arrivals $name]
+      set target [expr {($total - $now) / ([dict size $pins] - 1)}]
+      puts [format "eco_clock: %s clock pin %.1f ps, the other tiles' mean %.1f ps" $name $now $target]
+      if {$target - $now > $tile_tolerance} {
+        lappend found [list $iterm $target]
+      }
+    }
+    return $found
+  }
+
+  # Put a buffer between an early tile's clock buffer and its clock pin
+  # After routing, tile 7's pin was reached 35.6 ps before the other tiles'
+  # mean, which put its port registers 51.4 ps before the mean of all copies
+  # (runs 027 and 028), and no later tap of the tree lay near its buffer. Each
+  # candidate is placed and timed in turn. Its output net loses its extracted
+  # wire when it is connected, so that wire's present delay is added back.
+  proc delay_tiles {} {
+    variable touched
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach size {2 3 4 6f} {
+      foreach vt {L R} {
+        lappend candidates BUFx${size}_ASAP7_75t_$vt
+      }
+    }
+    set index 0
+    foreach item [early_tiles] {
+      lassign $item pin_iterm target
+      set output [$pin_iterm getNet]
+      set buffer [[driver_iterm $output] getInst]
+      set buffer_output [$buffer findITerm Y]
+      set wire [expr {[arrival $pin_iterm] - [arrival $buffer_output]}]
+      lassign [$buffer getLocation] x y
+      set name eco_tile_delay_$index
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $buffer_output disconnect
+      $buffer_output connect $net
+
+      # Time each candidate
+      set best ""
+      set best_error 1e9
+      foreach cell $candidates {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $output
+        set estimate [expr {[arrival [$delay findITerm Y]] + $wire}]
+        set error [expr {abs($estimate - $target)}]
+        puts [format "eco_clock:   %s with %s, about %.1f ps" [[$pin_iterm getInst] getName] $cell $estimate]
+        if {$error < $best_error} {
+          set best $cell
+          set best_error $error
+        }
+        odb::dbInst_destroy $delay
+      }
+
+      # Place the nearest
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $best] $name]
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $output
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      dict set touched [$net getName] 1
+      dict set touched [$output getName] 1
+      puts [format "eco_clock: %s delayed by %s, about %.1f ps from the other tiles' mean" \
+        [[$pin_iterm getInst] getName] $best $best_error]
+      incr index
+    }
   }
 
   # Tree buffers whose load pins exceed the input limit, with their loads' centre
@@ -327,6 +419,7 @@ namespace eval eco_clock {
   }
 
   proc repair {} {
+    delay_tiles
     move_far_drivers
     rehome
     split_slow
