@@ -82,6 +82,40 @@ foreach {direction pins} [list into $into out_of $out_of] {
   }
 }
 
+# Report the port budgets by interface
+# Sign-off judges the ports on the top's own netlist with the tile's timing
+# view. Here the paths run through the tiles' own cells.
+puts "flat: port budgets by interface, worst slack in ps"
+foreach prefix {rf0 rf1 cmd opd ring} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" ${prefix}_*]
+    if {![llength $ports]} {
+      continue
+    }
+    set figures {}
+    foreach {check corner side} $scenes {
+      set search [expr {$direction eq "input" ? [list -from $ports] : [list -to $ports]}]
+      set worst {}
+      set worst_port ""
+      foreach end [find_timing_paths {*}$search -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set port [get_property $end [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
+          set worst_port [get_full_name $port]
+        }
+      }
+      if {$worst eq ""} {
+        puts "flat: FAIL, no $check path at $corner from the ${prefix} ${direction}s"
+        incr failed
+        continue
+      }
+      lappend figures [format "%s %s %+7.1f (%s)" $check $corner $worst $worst_port]
+    }
+    puts [format "flat: budget %-4s %-6s  %s" $prefix $direction [join $figures ",  "]]
+  }
+}
+
 # Report the worst paths of every kind
 foreach {check corner side} $scenes {
   report_checks -path_delay $side -scenes $corner -group_path_count 20 -sort_by_slack -digits 1 > $reports/flat_${check}_$corner.rpt
