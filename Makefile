@@ -42,16 +42,30 @@ ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check
 	@echo "ci: all steps passed"
 
 # Every level from the sources to GDS, then sign-off and the own checks
-# Each step runs even when one before it fails, and the target fails at the end.
-SIGNOFF_STEPS := signoff-tile signoff-top check-layout scan-flush checks
+# The top is synthesized and placed while the tile routes, the tile's sign-off
+# runs beside the top's routing, and the layout checks beside the top's
+# sign-off. The top's check 'levels' reads the tile's sign-off, and the own
+# checks read the top's, so those follow them. Each step runs even when one
+# before it fails, and the target fails at the end.
+SIGNOFF_LOGS := build/signoff-logs
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS"
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-step-tile-abstract
+	@$(MAKE) --no-print-directory -j2 signoff-step-tile-final signoff-step-top-place
+	@$(MAKE) --no-print-directory -j2 signoff-step-signoff-tile signoff-step-top-final
+	@$(MAKE) --no-print-directory -j3 signoff-step-signoff-top signoff-step-check-layout signoff-step-scan-flush
+	@$(MAKE) --no-print-directory signoff-step-checks
+	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: FAIL in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
+	@echo "signoff: PASS"
+
+# Run one step with its own log, and note a failure without stopping
+signoff-step-%:
+	@echo "signoff: $* started $$(date +%H:%M:%S), log in $(SIGNOFF_LOGS)/$*.log"
+	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then \
+	  echo "signoff: $* passed $$(date +%H:%M:%S)"; \
+	else \
+	  echo "signoff: $* FAILED $$(date +%H:%M:%S)"; tail -n 20 $(SIGNOFF_LOGS)/$*.log; echo $* >> $(SIGNOFF_LOGS)/failed; \
+	fi
 
 clean:
 	rm -rf build/*

@@ -56,11 +56,19 @@ Scan is inserted by ``flow/scripts/scan_chains.tcl``. Right after the floorplan 
 
 After routing, ``make tile-eco`` and ``make top-eco`` copy the routed database into an ``eco`` flow variant. The final database, GDS and views of each level come from that variant. The ECO reads wires extracted in a session of their own (``flow/scripts/eco_extract.tcl``), because extraction re-encodes them and a database written after it breaks the routing rules.
 
-The top's ECO first adds and resizes cells (``flow/scripts/eco_hold.tcl``, ``TOP_ECO_CELLS = 1``). It moves the leaf drivers of port registers more than 45 ps from their mean arrival by threshold flavor, gives the drivers of clock pins over 75 ps at the slow corner more drive (``flow/dibbler_shf/eco_clock.tcl``), repairs slew, and adds delay cells wherever hold is under 10 ps. Those 10 ps cover the few ps between this extraction and sign-off's and the 4 to 6 ps by which flat timing reads hold into the top worse than the tiles' views. The changed cells are legalized with every other cell locked, and the nets of the new and resized cells are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
+The top's ECO first adds and resizes cells (``flow/scripts/eco_hold.tcl``, ``TOP_ECO_CELLS = 1``), and repairs the clock before the data, so that hold is repaired on the clock that stays (``flow/dibbler_shf/eco_clock.tcl``). The clock steps are these, in order:
+
+- A tile whose clock pin is reached more than 10 ps before the other tiles' mean gets a buffer between its clock buffer and the pin. Each of BUFx2, BUFx3, BUFx4 and BUFx6f in LVT and RVT is placed and timed in turn, and the one that brings the pin nearest the mean is kept (runs 028 and 029).
+- A tree buffer that lies more than 20 um from all its loads, where a load pin reads over 280 ps of slew, moves to the centre of its loads.
+- A port register more than 45 ps after the port registers' mean, behind a repair buffer below its leaf, moves to the nearest leaf of its own tree within 40 um, and a buffer left without loads is removed.
+- Register clock pins over 55 ps of slew at the slow corner get a BUFx12 beside them. The tile's clock pin counts as one.
+- The leaf drivers of port registers still more than 45 ps from the mean change threshold flavor, to SLVT if late and RVT if early.
+
+The step then repairs slew and adds delay cells wherever hold is under 10 ps. Those 10 ps cover the few ps between this extraction and sign-off's and the 4 to 6 ps by which flat timing reads hold into the top worse than the tiles' views. The changed cells are legalized with every other cell locked, and the nets of the new and resized cells and the clock nets that the clock steps changed are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). A second pass then repairs only hold, under sign-off's shift mode, because the flow's constraints time ``scan_in[17]`` against ``clk`` while it reaches a ``ring_clk`` flop (run 027). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
 
 Both levels then repair by threshold voltage on wires extracted again (``flow/scripts/eco.tcl``). The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under the level's hold margin (10 ps on the tile, 20 ps on the top).
 
-Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly.
+Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly. ``make signoff`` synthesizes and places the top while the tile routes, runs the tile's sign-off beside the top's clock tree and routing, and runs ``check-layout`` and ``scan-flush`` beside the top's sign-off. Each step writes its log to ``build/signoff-logs``.
 
 Tile
 ----

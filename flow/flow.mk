@@ -13,7 +13,8 @@ FLOW_SIGNOFF_JOBS := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run ORFS: level name, work folder, targets
-orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# Its own targets run one at a time, also when make signoff runs steps side by side.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(2) NUM_CORES=$(if $(filter top,$(2)),$(TOP_CORES),$(TILE_CORES)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(3)
 

@@ -92,25 +92,44 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # Slow the last cell before each endpoint that misses hold
 # The margin covers the few ps by which this extraction and sign-off's differ.
+# A cell whose slower flavor puts a pin over the slew limit keeps its flavor:
+# an RVT BUFx5 on a select net into tile 7 reached 0.332 ns at SS against
+# 0.32 (run 029).
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_base [sta::max_slew_violation_count]
+set kept {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set swapped 0
   set paths [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin]
+  set drivers {}
   foreach path $paths {
     set points [get_property $path points]
-    set driver [get_property [lindex $points end-1] pin]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isSequential]} {
+    lappend drivers [get_full_name [get_property [lindex $points end-1] pin]]
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {[[$inst getMaster] isSequential] || [dict exists $kept [$inst getName]]} {
       continue
     }
-    set vt [expr {[string match *_SL [[$inst getMaster] getName]] ? "L" : "R"}]
-    incr swapped [swap $inst $vt]
+    set master [[$inst getMaster] getName]
+    set vt [expr {[string match *_SL $master] ? "L" : "R"}]
+    if {![swap $inst $vt]} {
+      continue
+    }
+    if {[sta::max_slew_violation_count] > $slew_base} {
+      replace_cell [$inst getName] [lindex [get_lib_cells */$master] 0]
+      dict set kept [$inst getName] 1
+      puts "eco: [$inst getName] keeps $master, since its slower flavor breaks the slew limit"
+      continue
+    }
+    incr swapped
   }
   puts "eco: pass $pass, [llength $paths] hold endpoints under $hold_margin ps, $swapped cells slowed"
   if {$swapped == 0} {
     break
   }
 }
+puts "eco: [llength [slew_violators]] pins over the slew limit after the hold repair"
 
 report_worst_slack -max
 report_worst_slack -min
