@@ -64,7 +64,7 @@ The top's ECO first adds and resizes cells (``flow/scripts/eco_hold.tcl``, ``TOP
 - Register clock pins over 55 ps of slew at the slow corner get a BUFx12 beside them. The tile's clock pin counts as one.
 - The leaf drivers of port registers still more than 45 ps from the mean change threshold flavor, to SLVT if late and RVT if early.
 
-The step then repairs slew and adds delay cells wherever hold is under 10 ps. Those 10 ps cover the few ps between this extraction and sign-off's and the 4 to 6 ps by which flat timing reads hold into the top worse than the tiles' views. The changed cells are legalized with every other cell locked, and the nets of the new and resized cells and the clock nets that the clock steps changed are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). A second pass then repairs only hold, under sign-off's shift mode, because the flow's constraints time ``scan_in[17]`` against ``clk`` while it reaches a ``ring_clk`` flop (run 027). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
+The step then repairs slew and adds delay cells wherever hold is under 15 ps. Those 15 ps cover the few ps between this extraction and sign-off's and the 4 to 7 ps by which flat timing reads hold into the tiles worse than the tiles' views. At 10 ps, sign-off read +8.1 ps at FF into tile 7's select inputs, and flat timing +1.3 ps (run 029). The changed cells are legalized with every other cell locked, and the nets of the new and resized cells and the clock nets that the clock steps changed are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). A second pass then repairs only hold, under sign-off's shift mode, because the flow's constraints time ``scan_in[17]`` against ``clk`` while it reaches a ``ring_clk`` flop (run 027). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
 
 Both levels then repair by threshold voltage on wires extracted again (``flow/scripts/eco.tcl``). The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under the level's hold margin (10 ps on the tile, 20 ps on the top).
 

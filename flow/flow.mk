@@ -129,14 +129,16 @@ eco_run = mkdir -p $(4) && rm -f $(4)/* && \
 ECO_CELLS ?= 0
 
 # The top repairs hold to 20 ps on the global route, and its cell ECO then
-# mends what routing took back: hold to 10 ps, which covers the few ps between
-# this extraction and sign-off's and the 5 ps between the tiles' views and
+# mends what routing took back: hold to 15 ps, which covers the few ps between
+# this extraction and sign-off's and the 7 ps between the tiles' views and
 # flat timing, clock pins over 55 ps at the slow corner (60 ps at typical),
 # and port registers more than 45 ps from their mean (50 ps). Kept to these
 # few cells, its incremental routing stays short, where a repair to 30 ps
-# (2,408 buffers) stopped on a pin without access (DRT-1231, run 024).
+# (2,408 buffers) stopped on a pin without access (DRT-1231, run 024). At
+# 10 ps, sign-off read +8.1 ps into tile 7's select inputs at FF and flat
+# timing +1.3 ps (run 029).
 TOP_ECO_CELLS ?= 1
-TOP_ECO_HOLD := ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45
+TOP_ECO_HOLD := ECO_HOLD_MARGIN=15 ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45
 
 # The top swaps every cell on a path within 50 ps of setup to SLVT. Its view of
 # the tiles read +6.7 ps on a path into tile 7 that flat timing put at -50.1 ps
