@@ -260,7 +260,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 028 at commit f45f0b5, where both levels sign off: the tile's on run 026's tile, which run 028 did not change, and the top's on the layout of its cell ECO. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 030 at commit 464b053, where both levels sign off: the tile's on its final database, whose views equal run 026's, and the top's on the layout of its cell ECO. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
 
 .. list-table::
    :header-rows: 1
@@ -304,37 +304,108 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - func
      - SS
-     - +53.2, +19.4 ps
-     - ``rf1_rdata[724]`` to ``u_rf_capture.port1_data[724]/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
+     - +49.1, +19.2 ps
+     - ``cmd_data[5]`` to ``u_cmd_queue.g_entry[5].entry_q[5]/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - TT
-     - +157.8, +19.1 ps
+     - +157.6, +18.9 ps
      - ``opd_credit`` to ``credit_return_q/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - FF
-     - +199.5, +10.7 ps
-     - ``opd_credit`` to ``credit_return_q/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
+     - +197.5, +7.8 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
    * - top
      - shift
      - SS
-     - +4627.8, +19.4 ps
+     - +4627.7, +19.2 ps
      - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - TT
-     - +4688.4, +19.1 ps
+     - +4688.2, +18.9 ps
      - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - FF
-     - +4723.5, +10.7 ps
-     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``u_operand_out.opd_index[1]`` to ``g_tile[3].u_select_stage/u_table.select[367]/SI``
+     - +4725.3, +7.8 ps
+     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
 
-The top's worst setup path at SS is a port path: ``rf1_rdata[724]``, with its 400 ps budget, into its capture register at +53.2 ps. The port budgets were last read one by one in run 024, where every interface of the top met them in func at every corner. The worst output was ``opd_tag[0]`` with +85.8 ps at SS against its 550 ps budget, the worst output hold ``opd_data[527]`` with +26.7 ps at FF, and the worst input ``rf1_gnt`` with +51.2 ps at SS. The tile's own ports meet their budgets with +186.4 ps (``xbar_valid``) out and +12.1 ps of hold in.
+The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 ps budget, into the command queue at +49.1 ps. Its worst hold path at FF runs from tile 7's select stage into the tile's select inputs, at +7.8 ps, because tile 7's clock pin now has a delay stage in front of it. Flat timing on both levels' final netlists and extracted wires reads each interface's worst port path through the tiles' own cells. Every interface meets its budget in func mode (run 030):
 
-Flat timing on both levels' final netlists and extracted wires (run 028) gives setup +33.7 ps at SS, hold +19.4 ps at SS and +3.3 ps at FF. The top's port registers lie within 37.3 ps of their mean at SS, against 50 ps. The tile copies' port registers lie within 51.4 ps of the mean of all copies at SS, because the copies' means (602.8 to 646.1 ps at SS) spread by 43 ps, and this is the one own check that fails (``port_clock``). Tile 7, at the east end of the row, is clocked 35.6 ps before the tiles' mean.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 22 22 22
+
+   * - Interface
+     - Direction
+     - Budget
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``rf0_``
+     - in
+     - 400 ps
+     - +63.5 ps (``rf0_rvalid``)
+     - +82.7 ps (``rf0_gnt``)
+     - +34.7 ps (``rf0_rdata[647]``)
+   * - ``rf0_``
+     - out
+     - 400 ps
+     - +433.9 ps (``rf0_addr[6]``)
+     - +70.5 ps (``rf0_req``)
+     - +26.0 ps (``rf0_req``)
+   * - ``rf1_``
+     - in
+     - 400 ps
+     - +25.7 ps (``rf1_rdata[724]``)
+     - +118.3 ps (``rf1_gnt``)
+     - +41.7 ps (``rf1_rdata[465]``)
+   * - ``rf1_``
+     - out
+     - 400 ps
+     - +437.0 ps (``rf1_addr[5]``)
+     - +74.5 ps (``rf1_req``)
+     - +26.4 ps (``rf1_req``)
+   * - ``cmd_``
+     - in
+     - 500 ps
+     - +23.3 ps (``cmd_data[5]``)
+     - +60.3 ps (``cmd_data[10]``)
+     - +23.0 ps (``cmd_data[10]``)
+   * - ``cmd_``
+     - out
+     - 500 ps
+     - +282.7 ps (``cmd_ready``)
+     - +158.5 ps (``cmd_ready``)
+     - +73.3 ps (``cmd_ready``)
+   * - ``opd_``
+     - in
+     - 550 ps
+     - +62.1 ps (``opd_credit``)
+     - +142.4 ps (``opd_credit``)
+     - +79.1 ps (``opd_credit``)
+   * - ``opd_``
+     - out
+     - 550 ps
+     - +140.3 ps (``opd_tag[2]``)
+     - +82.1 ps (``opd_data[266]``)
+     - +45.9 ps (``opd_data[393]``)
+   * - ``ring_``
+     - in
+     - 4.5 ns
+     - +4826.2 ps (``ring_in_data[31]``)
+     - +60.6 ps (``ring_in_data[31]``)
+     - +19.5 ps (``ring_in_data[19]``)
+   * - ``ring_``
+     - out
+     - 4.5 ns
+     - +5280.6 ps (``ring_out_data[14]``)
+     - +84.1 ps (``ring_out_data[21]``)
+     - +38.5 ps (``ring_out_data[21]``)
+
+The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF over every path, the last inside tile 7 on a scan path. Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and that difference has not been traced. The top's port registers lie within 37.5 ps of their mean at SS, and the tile copies' port registers within 40.4 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
 
 Power and static drop at peak load
 ----------------------------------
@@ -358,11 +429,11 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - 3.9 mW
      - clock buffers, clock gates and the SRAM and tile clock buffers of the top
    * - other top logic
-     - 22.0 mW
+     - 22.1 mW
      - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
-     - 165.1 mW
-     - sign-off's total, 165.16 mW (run 028)
+     - 165.3 mW
+     - sign-off's total, 165.34 mW (run 030)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -401,7 +472,7 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - 1.34%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in runs 026 to 028, and the top's from the sign-off of run 028 (165.16 mW in all), which read the same drop as run 026 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 028's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 to 030, and the top's from the sign-off of run 030 (165.34 mW in all), which read the same drop as runs 026 and 028 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 030's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
@@ -468,45 +539,45 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``dibbler_shf/dibbler_shf.gds``
      - merged into the compute unit's GDS as the cell ``dibbler_shf``
-     - run 028
+     - run 030
    * - abstract
      - top
      - none
      - ``dibbler_shf/dibbler_shf.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 028
+     - run 030
    * - timing model
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 028
+     - run 030
    * - timing netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf.v``
      - ``read_verilog`` and ``link_design dibbler_shf``, with the SRAM view and the tile's timing model
-     - run 028
+     - run 030
    * - physical netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf_physical.v``
      - netlist for LVS and supply checks, read with the cell, SRAM and tile LEFs
-     - run 028
+     - run 030
    * - parasitics
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 028
+     - run 030
    * - constraints
      - top
      - func, shift
      - ``dibbler_shf/dibbler_shf_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the block's own timing in that mode
-     - run 028
+     - run 030
 
-The tile's views were written by ``make handoff-tile`` from the final database of run 026 (commit a286295), which run 028 did not change, and the top's by ``make handoff-top`` from that of run 028 (commit f45f0b5). Every view read back. Both databases sign off. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
+The tile's views were written by ``make handoff-tile`` from the final database of run 026 (commit a286295). Run 030 built the tile's final database again, and its Liberty views, LEF and netlist came out equal byte for byte. The top's views were written by ``make handoff-top`` from the final database of run 030 (commit 464b053). Every view read back. Both databases sign off. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
 
 The corners are those of the ASAP7 libraries: slow is SS, typical is TT and fast is FF, each with the LVT, RVT and SLVT cells. The top's views of every corner also read the SRAM's only (typical) view, which its SDC derates, and the tile's timing model of that corner from ``build/views``.
 

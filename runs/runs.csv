@@ -31,3 +31,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 027-top-eco-clock,388d745,shf_tile,sign-off on run 026's tile (also --release at 356d462),0.101,0.000,0.005,0,0,3094.8,30049
 027-top-eco-clock,356d462,dibbler_shf,cell ECO with clock repairs and a shift-mode hold pass,0.038,0.000,0.011,0,0,6513.2,61912
 028-top-signoff,f45f0b5,dibbler_shf,cell ECO with the flow's excluded cells and tree buffers moved to their loads; SIGNOFF PASS,0.053,0.000,0.011,0,0,6497.3,61912
+029-top-tile-delay,a84d84a,shf_tile,sign-off on run 026's tile,0.101,0.000,0.005,0,0,3094.8,30049
+029-top-tile-delay,a84d84a,dibbler_shf,cell ECO with tile 7's clock pin delayed; SIGNOFF FAIL on one slew pin,0.054,0.000,0.008,0,0,6497.7,
+030-signoff,464b053,shf_tile,final stages and sign-off again; views equal to run 026's,0.101,0.000,0.005,0,0,3094.8,30049
+030-signoff,464b053,dibbler_shf,cell ECO at 15 ps of hold with tile 7's clock delayed; every check but the record passes,0.049,0.000,0.008,0,0,6532.1,62388
