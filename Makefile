@@ -47,13 +47,18 @@ ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check
 # sign-off. The top's check 'levels' reads the tile's sign-off, and the own
 # checks read the top's, so those follow them. Each step runs even when one
 # before it fails, and the target fails at the end.
+# With SIGNOFF_HANDOFF=1, each level's hand-off views are also written and read
+# back beside the steps that follow its final layout.
 SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_HANDOFF ?= 0
+signoff_handoff = $(if $(filter 1,$(SIGNOFF_HANDOFF)),signoff-step-handoff-$(1))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory signoff-step-tile-abstract
 	@$(MAKE) --no-print-directory -j2 signoff-step-tile-final signoff-step-top-place
-	@$(MAKE) --no-print-directory -j2 signoff-step-signoff-tile signoff-step-top-final
-	@$(MAKE) --no-print-directory -j3 signoff-step-signoff-top signoff-step-check-layout signoff-step-scan-flush
+	@$(MAKE) --no-print-directory -j3 signoff-step-signoff-tile signoff-step-top-final $(call signoff_handoff,tile)
+	@$(MAKE) --no-print-directory -j4 signoff-step-signoff-top signoff-step-check-layout signoff-step-scan-flush \
+	  $(call signoff_handoff,top)
 	@$(MAKE) --no-print-directory signoff-step-checks
 	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: FAIL in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
 	@echo "signoff: PASS"
@@ -66,6 +71,14 @@ signoff-step-%:
 	else \
 	  echo "signoff: $* FAILED $$(date +%H:%M:%S)"; tail -n 20 $(SIGNOFF_LOGS)/$*.log; echo $* >> $(SIGNOFF_LOGS)/failed; \
 	fi
+
+# The release run: make signoff from an empty build folder, with sign-off's
+# release bars (nothing may be open) at both levels and the hand-off views
+# written and read back in the same run
+.PHONY: release
+release:
+	@if [ -e $(FLOW_STAMPS) ]; then echo "release: $(FLOW_STAMPS) exists; a release run starts from an empty build folder"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_HANDOFF=1
 
 clean:
 	rm -rf build/*

@@ -7,6 +7,8 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 TILE_CORES := 8
 TOP_CORES := 12
 FLOW_SIGNOFF_JOBS := 8
+# --release applies sign-off's release bars
+SIGNOFF_ARGS ?=
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and the flow swaps DFFHQN for SDFH after floorplan.
@@ -168,7 +170,7 @@ tile-final-views:
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/shf_tile.gds
 
 signoff-tile: tile-final
-	signoff run signoff/shf_tile.toml --out build/signoff/shf_tile -j $(FLOW_SIGNOFF_JOBS)
+	signoff run signoff/shf_tile.toml --out build/signoff/shf_tile -j $(FLOW_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Constraints and taps of the placed tile
 tile-early: tile-place
@@ -243,7 +245,7 @@ top-final: top-eco
 
 # The top's check 'levels' reads the tile's run, so run the tile's first.
 signoff-top: top-final
-	signoff run signoff/dibbler_shf.toml --out build/signoff/dibbler_shf -j $(FLOW_SIGNOFF_JOBS)
+	signoff run signoff/dibbler_shf.toml --out build/signoff/dibbler_shf -j $(FLOW_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Constraints of the synthesized top, whose placement CI leaves out
 top-early: top-synth
