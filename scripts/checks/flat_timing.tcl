@@ -43,6 +43,46 @@ if {!$direct} {
   set_propagated_clock [all_clocks]
 }
 
+# Report the mean clock arrival that the port budgets count from
+# The SDC's input and output delays count from the register nearest the mean
+# arrival of all registers on the clock (at_mean_arrival, 'signoff help
+# timing'). Flat, that mean also takes in the tiles' own registers behind the
+# tiles' trees, while sign-off's run on the top sees the top's registers only.
+if {!$direct} {
+  set prefixes {}
+  foreach tile $tiles {
+    lappend prefixes "[get_full_name $tile]/"
+  }
+  set arrivals [dict get [::clock_arrival::latencies] clk]
+  foreach corner $check_corners {
+    set sums {top 0.0 tiles 0.0}
+    set counts {top 0 tiles 0}
+    dict for {pin corners} $arrivals {
+      set name [get_full_name $pin]
+      set part top
+      foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+          set part tiles
+          break
+        }
+      }
+      dict set sums $part [expr {[dict get $sums $part] + [dict get $corners $corner]}]
+      dict incr counts $part
+    }
+    set means {}
+    foreach part {top tiles} {
+      if {![dict get $counts $part]} {
+        error "no registers on clk in the $part"
+      }
+      dict set means $part [sta::time_sta_ui [expr {[dict get $sums $part] / [dict get $counts $part]}]]
+    }
+    set all [sta::time_sta_ui [expr {([dict get $sums top] + [dict get $sums tiles]) / ([dict get $counts top] + [dict get $counts tiles])}]]
+    puts [format "flat: mean clk arrival at %s: %.1f ps over all %d registers, %.1f ps over the top's %d, %.1f ps over the tiles' %d" \
+      $corner $all [expr {[dict get $counts top] + [dict get $counts tiles]}] [dict get $means top] [dict get $counts top] \
+      [dict get $means tiles] [dict get $counts tiles]]
+  }
+}
+
 # Check slack by corner
 set scenes {setup SS max hold SS min hold FF min}
 foreach {check corner side} $scenes {
