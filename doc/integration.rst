@@ -405,7 +405,7 @@ The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 p
      - +84.1 ps (``ring_out_data[21]``)
      - +38.5 ps (``ring_out_data[21]``)
 
-The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF over every path, the last inside tile 7 on a scan path. Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and that difference has not been traced. The top's port registers lie within 37.5 ps of their mean at SS, and the tile copies' port registers within 40.4 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
+The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF over every path, the last inside tile 7 on a scan path. Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and its output paths higher. The port budgets count from the register nearest the mean clock arrival of the registers on ``clk`` (the SDC's ``at_mean_arrival``). Sign-off's run on the top sees only the top's own registers, and flat timing sees the tiles' registers too, which are clocked later through the tiles' trees. On run 030's files, ``make check-flat-timing`` (commit dc2d2ee, which prints these means) put the mean at SS at 599.8 ps over the top's 4,782 registers and 637.3 ps over the tiles' 7,184, so 622.3 ps over all of them: flat timing counts the ports' budgets from a point 22.5 ps later than sign-off does. At FF the two means lie 2.1 ps apart. The per-interface table above is therefore about 22.5 ps pessimistic on inputs and as much optimistic on outputs at SS against sign-off's reference; every output budget keeps over 140 ps of setup and 26 ps of hold at FF. The top's port registers lie within 37.5 ps of their mean at SS, and the tile copies' port registers within 40.4 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
 
 Power and static drop at peak load
 ----------------------------------
