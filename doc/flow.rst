@@ -68,7 +68,7 @@ The step then repairs slew and adds delay cells wherever hold is under 15 ps. Th
 
 Both levels then repair by threshold voltage on wires extracted again (``flow/scripts/eco.tcl``). The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under the level's hold margin (10 ps on the tile, 20 ps on the top).
 
-Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly. ``make signoff`` synthesizes and places the top while the tile routes, runs the tile's sign-off beside the top's clock tree and routing, and runs ``check-layout`` and ``scan-flush`` beside the top's sign-off. Each step writes its log to ``build/signoff-logs``.
+Every stage of ``flow/flow.mk`` runs again only when the content of its inputs changes, so a later build that finds ``build/`` in place resumes from the first changed stage. The final stages of both levels also run again when their final database, GDS or (for the tile) slow Liberty view is missing, since an ECO that runs again starts by emptying its variant's results, and may come out unchanged. Set ``TOP_SYNTH_TILE=`` and ``TOP_TILE=`` on make's command line to run the top's stages on the views in place while the tile is rebuilt. The tile runs on 8 threads and the top on 12, fixed so that runs repeat exactly. ``make signoff`` synthesizes and places the top while the tile routes, runs the tile's sign-off beside the top's clock tree and routing, and runs ``check-layout`` and ``scan-flush`` beside the top's sign-off. Each step writes its log to ``build/signoff-logs``.
 
 Tile
 ----

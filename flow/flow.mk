@@ -24,12 +24,15 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 # Stages call ORFS's do- targets, which skip its own checks of file dates: a
 # new tile view would otherwise send the top back to synthesis.
 # Arguments: stamp name, input files, commands and, optionally, settings that
-# the stage depends on. The stamp holds a hash of the inputs, the previous
-# stage's stamp among them.
+# the stage depends on and files that the stage writes. The stamp holds a hash
+# of the inputs, the previous stage's stamp among them. A stage whose files are
+# missing runs again, since an earlier stage that ran again (an ECO starts by
+# emptying its variant's results) may have removed them while its own result,
+# and so this stage's inputs, came out unchanged.
 define stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { cat $(2); $(if $(4),echo "$(4)";) } | sha256sum | cut -c1-16); \
-	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] $(if $(5),&& ls $(5) > /dev/null 2>&1); then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  echo "$(1): running"; \
@@ -157,7 +160,8 @@ tile-final: tile-eco
 	$(call stage,tile-final,$(FLOW_STAMPS)/tile-eco flow/scripts/tile_views.tcl,\
 	  $(call orfs,shf_tile,tile,FLOW_VARIANT=eco do-finish) && \
 	  $(call orfs,shf_tile,tile,FLOW_VARIANT=eco do-gds) && \
-	  $(MAKE) tile-final-views)
+	  $(MAKE) tile-final-views,,\
+	  $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/shf_tile_slow.lib)
 
 tile-final-views: TILE_VIEW_STAGE = 6_final
 tile-final-views: TILE_VIEW_VARIANT = eco
@@ -241,7 +245,8 @@ top-eco: top-route
 top-final: top-eco
 	$(call stage,top-final,$(FLOW_STAMPS)/top-eco $(TOP_FINAL),\
 	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco do-finish) && \
-	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco do-gds))
+	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco do-gds),,\
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds)
 
 # The top's check 'levels' reads the tile's run, so run the tile's first.
 signoff-top: top-final
