@@ -260,7 +260,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of run 030 at commit 464b053, where both levels sign off: the tile's on its final database, whose views equal run 026's, and the top's on the layout of its cell ECO. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of release run 031 at commit a92e03f, where both levels sign off with ``--release``: the tile's on its final database and the top's on the layout of its cell ECO. Run 031 rebuilt both from an empty build folder, and the table equals the one of run 030 (commit 464b053) line for line. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,7 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
      - 165.3 mW
-     - sign-off's total, 165.34 mW (run 030)
+     - sign-off's total, 165.34 mW (runs 030 and 031)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -472,7 +472,7 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - 1.34%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in runs 026 to 030, and the top's from the sign-off of run 030 (165.34 mW in all), which read the same drop as runs 026 and 028 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 030's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 to 031, and the top's from the sign-off of run 030, repeated by release run 031 (165.34 mW in all), which read the same drop as runs 026 and 028 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 030's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
@@ -497,87 +497,87 @@ Each level is handed over as a set of views written from its final database, the
      - none
      - ``shf_tile/shf_tile.gds``
      - merged into the top's GDS as the cell ``shf_tile``
-     - run 026
+     - run 031
    * - abstract
      - tile
      - none
      - ``shf_tile/shf_tile.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 026
+     - run 031
    * - timing model
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 026
+     - run 031
    * - timing netlist
      - tile
      - none
      - ``shf_tile/shf_tile.v``
      - ``read_verilog`` and ``link_design shf_tile``, for flat timing with the SPEF
-     - run 026
+     - run 031
    * - physical netlist
      - tile
      - none
      - ``shf_tile/shf_tile_physical.v``
      - netlist for LVS and supply checks, read with the cell LEFs
-     - run 026
+     - run 031
    * - parasitics
      - tile
      - slow, typical, fast
      - ``shf_tile/shf_tile_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 026
+     - run 031
    * - constraints
      - tile
      - func, shift
      - ``shf_tile/shf_tile_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the tile's own timing in that mode
-     - run 026
+     - run 031
    * - layout
      - top
      - none
      - ``dibbler_shf/dibbler_shf.gds``
      - merged into the compute unit's GDS as the cell ``dibbler_shf``
-     - run 030
+     - run 031
    * - abstract
      - top
      - none
      - ``dibbler_shf/dibbler_shf.lef``
      - ``read_lef`` after the technology LEF, as a block for placement and routing
-     - run 030
+     - run 031
    * - timing model
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.lib``
      - ``read_liberty`` beside the standard cells of the same corner
-     - run 030
+     - run 031
    * - timing netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf.v``
      - ``read_verilog`` and ``link_design dibbler_shf``, with the SRAM view and the tile's timing model
-     - run 030
+     - run 031
    * - physical netlist
      - top
      - none
      - ``dibbler_shf/dibbler_shf_physical.v``
      - netlist for LVS and supply checks, read with the cell, SRAM and tile LEFs
-     - run 030
+     - run 031
    * - parasitics
      - top
      - slow, typical, fast
      - ``dibbler_shf/dibbler_shf_<corner>.spef``
      - ``read_spef -corner`` after the timing netlist is linked
-     - run 030
+     - run 031
    * - constraints
      - top
      - func, shift
      - ``dibbler_shf/dibbler_shf_<mode>.sdc``
      - ``read_sdc`` after the SPEF, for the block's own timing in that mode
-     - run 030
+     - run 031
 
-The tile's views were written by ``make handoff-tile`` from the final database of run 026 (commit a286295). Run 030 built the tile's final database again, and its Liberty views, LEF and netlist came out equal byte for byte. The top's views were written by ``make handoff-top`` from the final database of run 030 (commit 464b053). Every view read back. Both databases sign off. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
+The views of both levels were written and read back by release run 031 (``make release`` at commit a92e03f, from an empty build folder), from final databases that sign off with ``--release``. They equal the views of run 026 (tile) and run 030 (top) byte for byte, apart from the date line of each SPEF file and the time stamps in the GDS files, whose geometry KLayout compares equal. Every view read back. Both databases sign off. The top's grid has no supply pins of its own, so the session that writes its abstract and physical netlist gives it a ``VDD`` and a ``VSS`` port on its M9 straps, where the bumps land. Its GDS carries no text label for them.
 
 The corners are those of the ASAP7 libraries: slow is SS, typical is TT and fast is FF, each with the LVT, RVT and SLVT cells. The top's views of every corner also read the SRAM's only (typical) view, which its SDC derates, and the tile's timing model of that corner from ``build/views``.
 

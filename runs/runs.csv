@@ -35,3 +35,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 029-top-tile-delay,a84d84a,dibbler_shf,cell ECO with tile 7's clock pin delayed; SIGNOFF FAIL on one slew pin,0.054,0.000,0.008,0,0,6497.7,
 030-signoff,464b053,shf_tile,final stages and sign-off again; views equal to run 026's,0.101,0.000,0.005,0,0,3094.8,30049
 030-signoff,464b053,dibbler_shf,cell ECO at 15 ps of hold with tile 7's clock delayed; every check but the record passes,0.049,0.000,0.008,0,0,6532.1,62388
+031-release,a92e03f,shf_tile,make release from an empty build folder; SIGNOFF PASS with --release,0.101,0.000,0.005,0,0,3094.8,30049
+031-release,a92e03f,dibbler_shf,make release from an empty build folder; SIGNOFF PASS with --release,0.049,0.000,0.008,0,0,6532.1,62388
