@@ -42,6 +42,8 @@ The targets are in ``flow/flow.mk``. Each stage keeps a hash of its inputs (sour
      - ``scripts/check_floorplan.py`` on the placed tile or top
    * - ``make test-check-floorplan``
      - the floorplan check on a known bad floorplan, which it must fail
+   * - ``make release``
+     - ``make signoff`` from an empty build folder (it refuses one that holds stamps), with ``signoff run --release`` at both levels and each level's hand-off views written and read back beside the steps after its final layout; release run 031 took 5 hours 42 minutes
 
 To see one stage's timing, run ``flow/scripts/timing.tcl`` through ORFS's ``run`` target with ``TIMING_STAGE`` set to the stage's database name (``3_place``, ``4_cts``).
 
