@@ -14,6 +14,7 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Reference model tests, which also hold the generated ROM and vectors to their generators
 model-test:

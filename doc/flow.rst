@@ -504,7 +504,7 @@ Bump map
      --csv build/views/bump_map.csv --toml bump_sources.toml --vsrc bumps \
      --stack build/views/bump_stack.csv
 
-``bump_map.csv`` holds one row for each landing (bump, column, row, center, net, the strap's x extent and the landed y extent). The TOML fragment holds sign-off's feed points, one every 2 um along each landed strap, which go under ``[power]`` in ``signoff/dibbler_shf.toml``. With ``--vsrc`` the script also writes one file for each net with a 16 um square at each of its bumps, for ``analyze_power_grid -vsrc``. With ``--stack`` it writes ``bump_stack.csv``, with one row for each pair of straps that a bump joins through vias inside its square: the via layer (V8 or V7), the number of arrays and of their cuts that lie inside the square, and the x and y extents of the upper strap (M9 or M8) and the lower one (M8 or M7).
+``bump_map.csv`` holds one row for each landing (bump, column, row, center, net, the strap's x extent and the landed y extent). The TOML fragment holds sign-off's feed points, one every 2 um along each landed strap, which go under ``[power]`` in ``signoff/dibbler_shf_common.toml``. With ``--vsrc`` the script also writes one file for each net with a 16 um square at each of its bumps, for ``analyze_power_grid -vsrc``. With ``--stack`` it writes ``bump_stack.csv``, with one row for each pair of straps that a bump joins through vias inside its square: the via layer (V8 or V7), the number of arrays and of their cuts that lie inside the square, and the x and y extents of the upper strap (M9 or M8) and the lower one (M8 or M7).
 
 Drop analysis
 ~~~~~~~~~~~~~

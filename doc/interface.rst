@@ -305,9 +305,18 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bit
 
 The four wait counters count core cycles, stop at 0xFFFF, are cleared by a core reset and by any write to them, and read through the ring up to 2 us behind the core. ``GRANT_WAIT`` counts a cycle once when either port or both wait.
 
+The core also sends snapshots while it is in reset, and a snapshot taken then holds the reset values. A read made 2 us or more after a core reset began, while the reset lasts, therefore returns 0 from the wait counters and idle from ``BIST_STATUS``. After a core reset of more than 2 us, no read returns a value that the core held before the reset, and this includes the first reads after the release.
+
 A profile write takes effect in the core at most 1 us after its response leaves the block. A command taken earlier can use either value. Reads of ``BIST_STATUS`` also lag the core by up to 2 us. After a ring reset alone, ``BIST_STATUS`` and the wait counters read 0 until the next copy from the core, within 2 us. A clear and a counted cycle that meet in the same cycle leave the counter at 0.
 
-A BIST start or counter clear that is written while either reset is asserted, or whose crossing to the core is under way when either reset is asserted, is lost. A profile write in the same position is not lost in effect, because after either reset the core receives all four profiles again.
+A BIST start or counter clear crosses to the core in a transfer. If the core takes the transfer in cycle a, it acts on the start or clear in cycle a + 3. For a start, ``BIST_STATUS`` becomes waiting at the end of that cycle and ``cmd_ready`` is low from cycle a + 4. A start or clear is lost in these cases:
+
+- It is written while either reset is asserted.
+- Either reset is asserted while it waits in the ring domain for a transfer, including while it waits behind an earlier transfer that the core has not yet acknowledged.
+- Either reset is asserted while its own transfer is under way, that is, before the core takes it.
+- ``ring_rst_n`` is low at the end of cycle a + 1. ``ring_rst_n`` reaches the core through a two-stage synchronizer, and the core waits for it before it acts.
+
+A start or clear is carried out when ``ring_rst_n`` is still high at the end of cycle a + 2 and ``rst_n`` stays high until the core acts. The ring domain sees a core reset through a two-stage synchronizer on ``ring_clk``, so a start or clear written in the first 4 ``ring_clk`` cycles after ``rst_n`` rises can also be lost. A core reset ends the BIST and clears the counters, so a start or clear that the core acted on just before a core reset has no effect after it either. A profile write in the same position is not lost in effect, because after either reset the core receives all four profiles again.
 
 BIST
 ----
@@ -328,7 +337,7 @@ Both resets are asserted asynchronously and synchronized in their own domain bef
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - Clears the command queue, scheduler, staging state, output pipeline, credits (back to 16), wait counters and BIST status. Read data due from requests granted before or during the reset is ignored. After release, the core asks the ring side for all four profiles, and ``cmd_ready`` stays low until they have arrived (within 2 us).
+     - Clears the command queue, scheduler, staging state, output pipeline, credits (back to 16), wait counters and BIST status. Ring reads of the counters and of ``BIST_STATUS`` return the reset values from 2 us after the reset begins. Read data due from requests granted before or during the reset is ignored. After release, the core asks the ring side for all four profiles, and ``cmd_ready`` stays low until they have arrived (within 2 us).
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - Returns the profiles to their reset value and clears the ring node. The core sees the ring reset within 4 ``clk`` cycles of ``ring_rst_n`` falling and drops ``cmd_ready``. After release, the ring side sends all four profiles again, and ``cmd_ready`` returns once they have arrived (within 2 us). Commands taken before the core saw the reset keep the profiles they were taken with.
@@ -370,8 +379,8 @@ The table gives the outcome when two requests meet on one address or resource, o
      - Ignored from the third cycle in which ``rst_n`` is low to the second cycle in which it is high again, because ``rst_n`` passes a two-stage synchronizer. A credit in the first two cycles of the reset still reaches the counter, which the reset then clears. The block holds exactly 16 credits after release, and it counts every credit from the third cycle after ``rst_n`` rises.
      - ``core_reset``
    * - Scan shift with traffic stopped (``scan_mode`` and ``scan_en`` at 1, both resets held high)
-     - Every clock gate is open, because ``scan_en`` is the test enable of each one, and the reset synchronizers are bypassed. Every register is therefore clocked at every edge and, in the netlist, takes its chain's shift data. The state of both domains is lost, and the outputs driven from registers (``cmd_ready``, the read requests and addresses, the ``opd_`` outputs and the ``ring_out_`` outputs) change with the shift data. The SRAM enables are not gated by ``scan_en``, so the staging banks can be written during shift. ``scan_out`` carries the chains. You must apply both resets before functional operation.
-     - none
+     - Every clock gate is open, because ``scan_en`` is the test enable of each one, and the reset synchronizers are bypassed. Every register is therefore clocked at every edge and, in the netlist, takes its chain's shift data. The state of both domains is lost, and the outputs driven from registers (``cmd_ready``, the read requests and addresses, the ``opd_`` outputs and the ``ring_out_`` outputs) change with the shift data. Every SRAM macro's ``ce_in`` and ``we_in`` are held inactive while ``scan_en`` is 1, so shift neither reads nor writes the staging banks and their contents are kept. In capture (``scan_mode`` 1, ``scan_en`` 0) the enables follow the logic. ``scan_out`` carries the chains. You must apply both resets before functional operation.
+     - scan flush of the final netlist (``make scan-flush``)
    * - A staging read and a staging write on one set in one cycle
      - The write goes ahead, because read data cannot wait, and the read of the oldest staged group waits until its set is free. ``SET_WAIT`` counts each cycle of waiting. A macro never sees a read and a write in one cycle.
      - ``credits``, ``grants``
@@ -388,17 +397,20 @@ The table gives the outcome when two requests meet on one address or resource, o
      - The counter is left at 0, and the cycle is not counted.
      - none
    * - A ring write while an earlier transfer to the core is under way
-     - The write is held in the ring domain. The next transfer carries all four profiles as the ring holds them at its launch, with every BIST start and counter clear written since the last launch, so writes that meet one transfer are merged and none is lost.
-     - ``ring``
+     - The write is held in the ring domain. The next transfer carries all four profiles as the ring holds them at its launch, with every BIST start and counter clear written since the last launch, so writes that meet one transfer are merged and none is lost. If either reset is asserted before the earlier transfer is acknowledged, a BIST start or counter clear held behind it is lost, as the next rows give.
+     - ``ring``, ``core_reset``, ``ring_reset``
    * - A core reset during a profile transfer
      - The write takes effect. A request that is still high when the core leaves reset is acknowledged without being applied, and the core then receives all four profiles again.
      - ``resets``
    * - A ring reset during a profile transfer
      - The write is undone. The ring returns its profiles to the reset value and sends all four again, so the core holds the reset values. A write sent while the ring is in reset gets no response.
      - ``resets``, ``ring_reset``
-   * - A BIST start or counter clear whose transfer is under way when either reset is asserted
-     - Lost.
-     - none
+   * - A BIST start or counter clear written while either reset is asserted, or waiting or in transfer when either reset is asserted
+     - Lost, with the cycles that the Ring registers section gives. No march runs and no counter is cleared after the reset because of it.
+     - ``core_reset``, ``ring_reset``
+   * - A ring read of a wait counter or ``BIST_STATUS`` during a core reset
+     - From 2 us after the reset began, the reset values. After a reset of more than 2 us, no read returns a value from before it.
+     - ``core_reset``
    * - A core reset during a BIST
      - The march ends and the status returns to idle. No march runs after the reset unless a new start is written.
      - ``bist``

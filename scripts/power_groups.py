@@ -17,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/signoff/dibbler_shf", help="top sign-off folder")
     parser.add_argument("--tile", default="build/signoff/shf_tile", help="tile sign-off folder")
-    parser.add_argument("--config", default="signoff/dibbler_shf.toml", help="top sign-off configuration")
+    parser.add_argument("--config", default="signoff/dibbler_shf_common.toml", help="top sign-off settings with the power workload")
     args = parser.parse_args()
 
     # Read the top's instances and the power that sign-off adds to each macro
