@@ -272,3 +272,5 @@ The plan is about 204,000 cells: about 23,000 in each tile and 20,000 in the top
 The whole block is 15% above the plan without the buffers that synthesis adds for fanout, and 35% above with them. Each tile is within its limit of 46,000 cells and the top within its 40,000. In the tile, each of the 256 output bits is a 64:1 multiplexer of about 90 gates, and every staging bit fans out to 64 of them. In the top, the converter (about 11,400 cells) and the BIST's 2,048-bit compare (about 4,200) were not in the estimate.
 
 Placed with the flow's repair buffers, hold buffers and clock tree, the block held 283,261 cells on the first outline (29,198 in each tile and 49,677 in the top, runs 017 and 018) and holds 293,573 on the outline at freeze (29,940 in each tile and 54,053 in the top, runs 020 and 021), 44% above the plan's 204,000. The planned size is therefore corrected to about 290,000 cells as placed, because ``WINDOW`` stays at 64. At 48 a fragment takes six cycles against the four that this specification states, so 48 is not built. A window of 48 would save about 6,000 cells in each tile, estimated from the crossbar's structure: each of the 256 output bits would be a 48:1 multiplexer of about 68 gates instead of 90 (about 5,600 cells), and 64 fewer staging flops with their fan-out buffers. That is about 48,000 cells over the eight tiles, which would leave the block at about 245,000 cells, still 20% above the plan.
+
+The released layout of release 1.0 holds 302,780 standard cells in its final netlists (run 031): 30,049 in each tile and 62,388 in the top. The count includes the clock trees and the repair and hold buffers, and leaves out tap, fill and decap cells.

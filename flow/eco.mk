@@ -16,3 +16,60 @@ eco-source:
 	for patch in $(ECO_PATCHES); do echo "eco-source: applying $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' design.json > $(ECO_BUILD)/design.json
 	@echo "eco-source: patched sources in $(ECO_SOURCE), design file $(ECO_BUILD)/design.json"
+
+# Synthesis of the patched RTL, as the top's own synthesis with the copy's sources
+# The result is sign-off's files.synth, against which equiv proves the ECO.
+ECO_SYNTH_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco_synth
+ECO_RTL = $(abspath $(ECO_SOURCE)/rtl/shf_pkg.sv) \
+	$(patsubst rtl/%,$(abspath $(ECO_SOURCE))/rtl/%,$(filter-out rtl/shf_pkg.sv,$(wildcard rtl/*.sv)))
+ECO_TILE_EARLY_VIEWS ?= $(CURDIR)/$(TILE_EARLY_VIEWS)
+
+.PHONY: eco-synth
+
+eco-synth: eco-source $(TOP_SYNTH_TILE)
+	$(call stage,eco-synth,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(TILE_EARLY_VIEWS)/shf_tile.lef $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
+	  $(call orfs,dibbler_shf,top,clean_synth FLOW_VARIANT=eco_synth TILE_VIEWS=$(ECO_TILE_EARLY_VIEWS)) && \
+	  $(call orfs,dibbler_shf,top,synth FLOW_VARIANT=eco_synth VERILOG_FILES="$(ECO_RTL)" TILE_VIEWS=$(ECO_TILE_EARLY_VIEWS)))
+
+# Patch the released top's final database
+# The ECO starts from release 1.0's final database each time, and writes the
+# final database, GDS and netlist of its own flow variant.
+ECO_PATCH_RESULTS := $(FLOW_BUILD)/top/results/asap7/dibbler_shf/eco_patch
+ECO_PATCH_INPUTS := flow/dibbler_shf/eco_patch.tcl flow/dibbler_shf/eco_logic.tcl
+
+.PHONY: eco-patch signoff-eco eco-check-layout eco-scan-flush eco-checks eco-handoff
+
+eco-patch: top-final eco-synth
+	$(call stage,eco-patch,$(FLOW_STAMPS)/top-final $(FLOW_STAMPS)/eco-synth $(ECO_PATCH_INPUTS),\
+	  mkdir -p $(ECO_PATCH_RESULTS) && rm -f $(ECO_PATCH_RESULTS)/* && \
+	  cp $(TOP_ECO_RESULTS)/6_final.odb $(ECO_PATCH_RESULTS)/5_route.odb && \
+	  cp $(TOP_ECO_RESULTS)/6_final.sdc $(ECO_PATCH_RESULTS)/5_route.sdc && \
+	  $(call orfs,dibbler_shf,top,run FLOW_VARIANT=eco_patch RUN_SCRIPT=$(CURDIR)/flow/dibbler_shf/eco_patch.tcl \
+	    RUN_LOG_NAME_STEM=eco_patch) && \
+	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco_patch do-finish) && \
+	  $(call orfs,dibbler_shf,top,FLOW_VARIANT=eco_patch do-gds),,\
+	  $(ECO_PATCH_RESULTS)/6_final.odb $(ECO_PATCH_RESULTS)/6_final.gds)
+
+# Sign-off of the patched top, with release 1.0's limits
+# Its check 'levels' reads the tile's run, so run the tile's first.
+ECO_SIGNOFF := build/signoff/dibbler_shf-eco
+signoff-eco: eco-patch
+	signoff run signoff/dibbler_shf_eco.toml --out $(ECO_SIGNOFF) -j $(FLOW_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Own checks on the patched top
+# These name the ECO's files directly, so that none of release 1.0's stages is
+# asked to run again.
+eco-check-layout:
+	openroad -python -exit scripts/check_floorplan.py -- --level top --stage final \
+	  --config $(TOP_CONFIG) $(ECO_PATCH_RESULTS)/6_final.odb
+
+eco-scan-flush:
+	$(PYTHON) $(ECO_SOURCE)/tests/scan/scan_flush.py --sram macros/fakeram7_64x256.sv --simulator $(SCAN_SIMULATOR) \
+	  --top dibbler_shf --netlist $(ECO_PATCH_RESULTS)/6_final.v --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_BUILD)/eco
+
+eco-checks:
+	$(MAKE) --no-print-directory checks TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_BUILD=build/checks-eco
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-top HANDOFF_TOP_ODB=$(ECO_PATCH_RESULTS)/6_final.odb \
+	  HANDOFF_TOP_GDS=$(ECO_PATCH_RESULTS)/6_final.gds HANDOFF_TOP_DIR=$(HANDOFF)/dibbler_shf-eco

@@ -1,0 +1,110 @@
+# Release 1.1 functional ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Change the netlist
+source $::env(TOP_FLOW_DIR)/eco_logic.tcl
+
+# Place the new cells in free sites next to what they connect
+# Every other cell is locked, so that only new cells move. Wide nets (the
+# resets and scan enables) do not pull them.
+remove_fillers
+global_route -start_incremental
+foreach inst $::added {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      lassign [$other getAvgXY] found px py
+      if {$found} {
+        incr x $px
+        incr y $py
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "eco_patch: no placed neighbour for [$inst getName]"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::added {
+  lassign [$inst getLocation] x y
+  puts "eco_patch: placed [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
+# Route the changed nets again
+foreach {name net} $::touched {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_patch: [dict size $::touched] nets to route again"
+global_route -end_incremental
+
+# Route, and on a pin without access route that cell's nets again too
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_patch_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3} {
+    error $message
+  }
+  set nets 0
+  foreach word [regexp -all -inline {[^\s()]+} $message] {
+    set inst [$block findInst [file dirname $word]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $word]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
+      }
+    }
+  }
+  puts "eco_patch: detailed routing stopped on attempt $attempt, $nets nets routed again"
+  if {$nets == 0} {
+    error $message
+  }
+}
+
+# Fill again and connect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} {
+  error "eco_patch: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco_patch: wrote 5_route.odb"
