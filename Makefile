@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 export TMPDIR := /tmp
 
-.PHONY: all ci test-check-design model-test xcheck bench-tile bench-top early signoff clean
+.PHONY: all ci test-check-design model-test xcheck xcheck-eco bench-tile bench-top bench-eco early signoff clean
 
 all: ci
 
@@ -29,6 +29,9 @@ test-check-design: tile-place
 xcheck:
 	bash tests/xcheck/run.sh
 
+xcheck-eco: eco-source
+	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh
+
 # Sign-off's bench checks on the sources
 bench-top:
 	$(SIGNOFF) run signoff/dibbler_shf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
@@ -36,10 +39,14 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) run signoff/shf_tile.toml --only lock,design,bench --out build/signoff/ci-tile
 
+# The same checks on the release 1.1 patched copy
+bench-eco: eco-source
+	$(SIGNOFF) run signoff/dibbler_shf_eco.toml --only lock,design,bench --out build/signoff/ci-eco
+
 # Constraints of every level before routing
 early: tile-early top-early
 
-ci: model-test xcheck bench-top bench-tile test-check-floorplan tile-place check-floorplan test-check-floorplan-tile test-check-design early
+ci: model-test xcheck xcheck-eco bench-top bench-tile bench-eco test-check-floorplan tile-place check-floorplan test-check-floorplan-tile test-check-design early
 	@echo "ci: all steps passed"
 
 # Every level from the sources to GDS, then sign-off and the own checks

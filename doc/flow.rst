@@ -511,6 +511,32 @@ Drop analysis
 
 The drop is measured with ``analyze_power_grid`` on a copy of a placed database, with the grid rebuilt by the level's ``pdn.tcl``. The platform gives M8 and M9 no resistance, so set ``set_layer_rc -layer M8 -resistance 8.4e-3`` and ``-layer M9 -resistance 8.9e-3`` first. Read the typical libraries, set the data and select inputs to an activity of 0.5, and add each SRAM's and each tile's power with ``set_pdnsim_inst_power``, which adds to what their Liberty gives. The top is fed from the bump files, the tile from its M6 pins. Sign-off's own ``ir`` check runs later on the routed layout with the workload's activity.
 
+Functional ECO
+--------------
+
+Release 1.1 is release 1.0's routed top with a functional ECO, and release 1.0's ``rtl/``, ``tb/``, ``constraints/`` and flow scripts are left as they were, so that ``make`` still rebuilds release 1.0. The RTL and test changes are patches in ``eco/``, and the targets are in ``flow/eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make eco-source``
+     - a copy of ``rtl/``, ``tb/`` and ``tests/`` in ``build/eco/source`` with every patch in ``eco/`` applied, and ``build/eco/design.json`` naming the copy
+   * - ``make eco-synth``
+     - the patched RTL synthesized as the top's own synthesis, in the flow variant ``eco_synth``. This netlist is sign-off's ``files.synth`` for the ECO.
+   * - ``make eco-patch``
+     - the ECO on release 1.0's final top database, in the flow variant ``eco_patch``, then the final database, netlist and GDS
+   * - ``make signoff-eco``
+     - ``signoff/dibbler_shf_eco.toml`` on the patched top, into ``build/signoff/dibbler_shf-eco``
+   * - ``make eco-check-layout``, ``make eco-scan-flush``, ``make eco-checks``, ``make eco-handoff``
+     - the own checks and the hand-off views on the patched top, with the patched scan flush
+
+No tool computes a functional patch, so ``flow/dibbler_shf/eco_logic.tcl`` makes the netlist change by hand in the database, one step for each change in the RTL patch. It finds the registers by the names that synthesis gave them, adds the new registers under the names that the patched RTL's synthesis gives them, maps the new logic to LVT cells, and removes the gates that the change leaves without loads. Synthesis merged the scan-mode bypass of the reset synchronizers into the logic that they feed, so the patch builds its own copy of the bypass for the core reset and the core's view of the ring reset. Each new register is a scan flop, inserted into the chain right after the register that it follows in the RTL, and the removed register's chain neighbours are joined. Sign-off's ``equiv`` then proves the patched netlist against the resynthesized patched RTL register by register.
+
+``flow/dibbler_shf/eco_patch.tcl`` runs the netlist change on a copy of release 1.0's ``6_final.odb``, places each new cell at the mean of the pins that it connects (nets of more than 20 pins aside) and legalizes it with every other cell locked, so that no cell of release 1.0 moves. It then routes the changed nets again (incremental global route, their wires removed, detailed routing), and routes the nets of a cell again where detailed routing stops on one of its pins without access. The ECO's sign-off configuration holds the result to release 1.0's database in its ``[frozen]`` table.
+
 Constraints
 -----------
 

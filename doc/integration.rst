@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification.
+These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe release 1.1, which is release 1.0's layout with a functional ECO. The section Changes in release 1.1 lists what differs at the ports.
 
 Operand collector
 -----------------
@@ -91,7 +91,7 @@ Resets
 
 Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous and bound each to one period of its own clock.
 
-While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
+While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low, and ring reads of the wait counters and ``BIST_STATUS`` return their reset values from 2 us after the reset began. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
 
 Ring and memory BIST
 --------------------
@@ -135,7 +135,9 @@ The packets for a block at ``hop`` 0 are these (for a block further along the ri
 
 After a start the status becomes waiting, and ``cmd_ready`` falls at most 1 us after the write's response. Commands taken before it falls complete normally, so the BIST waits until the register file has granted and returned their groups and the collector has returned enough credits for their operand registers to leave. Once the block is idle, the status becomes running and a March C- test runs on all 16 SRAM macros at once, in at most 2,000 core cycles. The status then becomes passed or failed, and ``cmd_ready`` rises again. The march overwrites the staging banks, which hold nothing that a command needs at that point.
 
-Reads of ``BIST_STATUS`` lag the core by up to 2 us, so poll it until it reads 3 or 4. A start while the BIST is waiting or running is ignored, and a start after a result runs the test again. A core reset ends the BIST and returns the status to idle. After a ring reset alone, ``BIST_STATUS`` reads 0 until the next copy from the core, within 2 us. A start written while either reset is asserted is lost.
+Reads of ``BIST_STATUS`` lag the core by up to 2 us, so poll it until it reads 3 or 4. A start while the BIST is waiting or running is ignored, and a start after a result runs the test again. A core reset ends the BIST and returns the status to idle. After a ring reset alone, ``BIST_STATUS`` reads 0 until the next copy from the core, within 2 us.
+
+A BIST start or counter clear is lost if either reset is asserted before the core takes it, including while it waits behind an earlier transfer, and also if it is written in the first 4 ``ring_clk`` cycles after ``rst_n`` rises. The Dibbler-SHF interface, section Ring registers, gives the cycles. After releasing a reset, wait until ``cmd_ready`` is high again before you write a start or a clear, and read ``BIST_STATUS`` to see that a start was taken.
 
 Scan
 ----
@@ -171,7 +173,7 @@ To shift, set up the block as follows:
 - Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. In ``scan_mode`` the reset synchronizers are bypassed, so a reset pin reaches its registers directly.
 - Take each chain's order and polarity from the final netlist, as ``make scan-flush`` does. SDFH has only a QN output, so each flop inverts the bit that it passes on, and a chain with an odd number of flops delivers its stream inverted.
 
-During shift every clock gate is open, because ``scan_en`` is the test enable of each one. The outputs driven from registers (``cmd_ready``, the read requests and addresses, the ``opd_`` outputs and the ``ring_out_`` outputs) change with the shift data, so the register file, the collector and the ring must not act on them. The SRAM enables are not gated by ``scan_en``, so the staging banks can be written during shift. Apply both resets before functional operation.
+During shift every clock gate is open, because ``scan_en`` is the test enable of each one. The outputs driven from registers (``cmd_ready``, the read requests and addresses, the ``opd_`` outputs and the ``ring_out_`` outputs) change with the shift data, so the register file, the collector and the ring must not act on them. Every SRAM macro's ``ce_in`` and ``we_in`` are held inactive while ``scan_en`` is 1, so shift neither reads nor writes the staging banks and the macros do not switch at the shift rate. In capture (``scan_mode`` 1, ``scan_en`` 0) the enables follow the logic, so the macros take part in the capture cycle. Apply both resets before functional operation.
 
 Monitor keep-out
 ----------------
@@ -612,3 +614,25 @@ Once the views are written, each one is read back by a fresh OpenROAD run (KLayo
 To read back a set of views in another folder, run ``make handoff-check-tile HANDOFF_TILE_DIR=<folder>`` (or ``handoff-check-top`` with ``HANDOFF_TOP_DIR``). ``make test-handoff`` does this on copies of the tile's views after ``make handoff-tile``. It passes only when the intact copy passes and each of three damaged copies fails in its own check: one with the LEF cut in half, one with the slow Liberty file cut in half, and one whose fast SPEF lacks its first net.
 
 Drivers of nets without loads have no wires to extract and are left out of the annotation count. In the tile these are the dummy loads of the clock tree, two unused tie cells, the buffers of the ``scan_in`` and ``scan_out`` ports that the chain stitch leaves without loads, and ``scan_mode``, which drives nothing.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes three behaviours that release 1.0 did not give as the Dibbler-SHF interface states them. The layout is release 1.0's with a functional ECO on the top (Physical flow, section Functional ECO), and the tile is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - Ring read of a wait counter or ``BIST_STATUS`` during a long core reset
+     - returns the value from before the reset for the whole reset and in the first reads after it
+     - returns the reset values from 2 us after the reset began, and never a value from before the reset once the reset has lasted 2 us
+   * - BIST start or counter clear written during a core reset, or in transfer when ``ring_rst_n`` falls
+     - can be carried out after the reset
+     - lost, with the cycles of the interface's section Ring registers
+   * - SRAM enables in scan shift
+     - follow the shift data, so shift writes the staging banks and switches all 16 macros
+     - held inactive while ``scan_en`` is 1
