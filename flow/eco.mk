@@ -3,19 +3,22 @@
 # Patched copy of the sources
 # Release 1.0's rtl/ and tb/ stay as they are, so that make still rebuilds its
 # database. The patches in eco/ apply to a copy, and the copy's design file
-# names the copied sources.
+# names the copied sources. The copy is made again only when a patch or a
+# source changes, since steps that run side by side read it.
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
 
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv $(addprefix tests/scan/*.,py sv sh tcl rst)) design.json
 eco-source:
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do echo "eco-source: applying $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' design.json > $(ECO_BUILD)/design.json
-	@echo "eco-source: patched sources in $(ECO_SOURCE), design file $(ECO_BUILD)/design.json"
+	$(call stage,eco-source,$(ECO_SOURCE_INPUTS),\
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
+	  cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/scan $(ECO_SOURCE)/tests/ && \
+	  for patch in $(ECO_PATCHES); do echo "eco-source: applying $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	  sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' design.json > $(ECO_BUILD)/design.json,,\
+	  $(ECO_BUILD)/design.json $(ECO_SOURCE)/rtl/dibbler_shf.sv)
 
 # Synthesis of the patched RTL, as the top's own synthesis with the copy's sources
 # The result is sign-off's files.synth, against which equiv proves the ECO.
@@ -27,7 +30,7 @@ ECO_TILE_EARLY_VIEWS ?= $(CURDIR)/$(TILE_EARLY_VIEWS)
 .PHONY: eco-synth
 
 eco-synth: eco-source $(TOP_SYNTH_TILE)
-	$(call stage,eco-synth,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(TILE_EARLY_VIEWS)/shf_tile.lef $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
+	$(call stage,eco-synth,eco/rtl.patch $(wildcard rtl/*.sv) $(TILE_EARLY_VIEWS)/shf_tile.lef $(TOP_SDC) $(TOP_CONFIG) flow/scripts/wire_rc.tcl,\
 	  $(call orfs,dibbler_shf,top,clean_synth FLOW_VARIANT=eco_synth TILE_VIEWS=$(ECO_TILE_EARLY_VIEWS)) && \
 	  $(call orfs,dibbler_shf,top,synth FLOW_VARIANT=eco_synth VERILOG_FILES="$(ECO_RTL)" TILE_VIEWS=$(ECO_TILE_EARLY_VIEWS)))
 
@@ -63,7 +66,7 @@ eco-check-layout:
 	openroad -python -exit scripts/check_floorplan.py -- --level top --stage final \
 	  --config $(TOP_CONFIG) $(ECO_PATCH_RESULTS)/6_final.odb
 
-eco-scan-flush:
+eco-scan-flush: eco-source
 	$(PYTHON) $(ECO_SOURCE)/tests/scan/scan_flush.py --sram macros/fakeram7_64x256.sv --simulator $(SCAN_SIMULATOR) \
 	  --top dibbler_shf --netlist $(ECO_PATCH_RESULTS)/6_final.v --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_BUILD)/eco
 
@@ -73,3 +76,30 @@ eco-checks:
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-top HANDOFF_TOP_ODB=$(ECO_PATCH_RESULTS)/6_final.odb \
 	  HANDOFF_TOP_GDS=$(ECO_PATCH_RESULTS)/6_final.gds HANDOFF_TOP_DIR=$(HANDOFF)/dibbler_shf-eco
+
+# Release 1.1 from the sources
+# Release 1.0's layout is built as make signoff builds it, without its top's
+# sign-off, and the ECO, its sign-off and the own checks follow. The steps
+# side by side are those of make signoff. Each step runs even when one before
+# it fails, and the target fails at the end.
+.PHONY: signoff-eco-release release-1.1
+
+signoff-eco-release:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-step-tile-abstract
+	@$(MAKE) --no-print-directory -j2 signoff-step-tile-final signoff-step-top-place
+	@$(MAKE) --no-print-directory -j4 signoff-step-signoff-tile signoff-step-top-final signoff-step-eco-synth \
+	  $(call signoff_handoff,tile)
+	@$(MAKE) --no-print-directory signoff-step-eco-patch
+	@$(MAKE) --no-print-directory -j4 signoff-step-signoff-eco signoff-step-eco-check-layout signoff-step-eco-scan-flush \
+	  $(if $(filter 1,$(SIGNOFF_HANDOFF)),signoff-step-eco-handoff)
+	@$(MAKE) --no-print-directory signoff-step-eco-checks
+	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: FAIL in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
+	@echo "signoff: PASS"
+
+# The release run: the above from an empty build folder, with sign-off's
+# release bars on the tile and the patched top, and the hand-off views
+# written and read back
+release-1.1:
+	@if [ -e $(FLOW_STAMPS) ]; then echo "release-1.1: $(FLOW_STAMPS) exists; a release run starts from an empty build folder"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff-eco-release SIGNOFF_ARGS=--release SIGNOFF_HANDOFF=1

@@ -4,14 +4,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Change the netlist
+# Change the netlist with the global route following
+global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/eco_logic.tcl
 
 # Place the new cells in free sites next to what they connect
-# Every other cell is locked, so that only new cells move. Wide nets (the
-# resets and scan enables) do not pull them.
-remove_fillers
-global_route -start_incremental
+# Each goes to the mean of its pins (wide nets such as the resets and scan
+# enables aside). The fill cells around that point are taken out, and every
+# other cell is locked, so that only new cells move and the rest of release
+# 1.0's placement, fill included, stays.
+set micron [$block getDbUnitsPerMicron]
+set reach_x [expr {3 * $micron}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set room {}
 foreach inst $::added {
   set x 0
   set y 0
@@ -26,20 +31,37 @@ foreach inst $::added {
       if {$other_inst eq $inst || ![$other_inst isPlaced]} {
         continue
       }
-      lassign [$other getAvgXY] found px py
-      if {$found} {
-        incr x $px
-        incr y $py
-        incr count
-      }
+      set box [$other_inst getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
     }
   }
   if {$count == 0} {
     error "eco_patch: no placed neighbour for [$inst getName]"
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend room [list [expr {$x - $reach_x}] [expr {$y - $row_height}] [expr {$x + $reach_x}] [expr {$y + 2 * $row_height}]]
 }
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $room {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+puts "eco_patch: $fill_removed fill cells taken out around the new cells"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
@@ -53,7 +75,7 @@ foreach inst $locked {
 }
 foreach inst $::added {
   lassign [$inst getLocation] x y
-  puts "eco_patch: placed [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  puts "eco_patch: placed [$inst getName] at [expr {double($x) / $micron}] [expr {double($y) / $micron}]"
 }
 
 # Route the changed nets again
