@@ -20,22 +20,15 @@ diff -ruN a/tests/scan/README.rst b/tests/scan/README.rst
 +SRAM enables in shift
 +---------------------
 +
-+Every instance of ``fakeram7_64x256`` is found in the netlist, including those inside a block, and its ``ce_in`` and ``we_in`` are sampled in every cycle of the shift simulation. Because ``scan_en`` is 1 in every cycle, each sample must be 0. A pin at 1 or unknown in any cycle fails the check, and so does an enable pin with no net, which Verilator would read as 0. Each failing pin is reported with its macro, the number of cycles and the first cycle, for example::
++Every instance of ``fakeram7_64x256`` is found in the netlist, including those inside a block, and its ``ce_in`` and ``we_in`` are sampled in every cycle of the shift simulation. Because ``scan_en`` is 1 in every cycle, each sample must be 0. A pin at 1 or unknown in any cycle fails the check, and so does an enable pin with no net, which Verilator would read as 0. Each failing pin is reported with its macro, the number of cycles and the first cycle. Release 1.0's placed top level, whose enables follow chain data in shift, gives lines such as::
 +
-+   FAIL sram: g_bank[3].u_bank.u_sram_1.u_macro we_in is 1 or unknown in 517 of 1346 shift cycles (0 unknown), first at cycle 2
++   FAIL sram: g_bank[0].u_bank.u_sram_0.u_macro we_in is 1 or unknown in 179 of 1476 shift cycles (0 unknown), first at cycle 149
 +
-+The macros are clocked by ``clk``, which the testbench pulses in every cycle, so a sample is taken at each of their rising edges. The progress output gives the number of macros watched and the clock ports behind them. The tile holds no macros, and its run reports that it watched none. Give ``--macros`` with the number that the top must hold (16), so that a top netlist in which no macro is found fails instead of passing with nothing watched.
++The macros are clocked by ``clk``, which the testbench pulses in every cycle, so a sample is taken at each of their rising edges. The progress output gives the number of macros watched and the clock ports behind them. The tile holds no macros, and its run reports that it watched none. Every run must give ``--macros`` with the number of macros that the netlist must hold, 16 for the top level and 0 for the tile. A top netlist in which no macro is found therefore fails instead of passing with nothing watched.
  
  Running it
  ----------
-@@ -71,12 +80,14 @@
-    * - ``SCAN_TOP_DB``
-      - The newest of ``3_place.odb`` to ``6_final.odb`` of the top
- 
-+``scan_flush.py`` takes ``--macros N`` to fail unless the netlist holds exactly N macros.
-+
- For example, to check a placed top level before the final netlist exists::
- 
+@@ -76,7 +85,7 @@
     make scan-netlist-top
     make scan-flush-top SCAN_TOP_NETLIST=build/scan/dibbler_shf.v
  
@@ -55,15 +48,16 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
  import trace_chains
  
  HERE = os.path.dirname(os.path.abspath(__file__))
-@@ -37,6 +38,7 @@
+@@ -37,6 +38,8 @@
      parser.add_argument("--seed", type=int, default=1)
      parser.add_argument("--jobs", type=int, default=8, help="compile threads for Verilator")
      parser.add_argument("--expect", help="chain trace to check against instead of this netlist's own")
-+    parser.add_argument("--macros", type=int, help=f"{sram_watch.MACRO_CELL} macros that the netlist must hold")
++    parser.add_argument("--macros", type=int, required=True,
++                        help=f"{sram_watch.MACRO_CELL} macros that the netlist must hold")
      return parser.parse_args()
  
  
-@@ -125,20 +127,23 @@
+@@ -125,20 +128,25 @@
                 args.timeout, "simulate", stream=True)
  
  
@@ -73,6 +67,8 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
          return None, "the simulation wrote no trace"
 -    inputs, outputs = [], []
 +    inputs, outputs, enables = [], [], []
++
++    # Expect one dash in place of the enables when there are no macros
 +    width = 2 * macros if macros else 1
      with open(path) as handle:
          for line in handle:
@@ -91,7 +87,7 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
  
  
  def diagnose(bits_in, bits_out, length):
-@@ -250,9 +255,27 @@
+@@ -250,9 +258,27 @@
          say("FAIL no chain could be traced, nothing to simulate")
          return 1
  
@@ -104,7 +100,7 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
 +            f"{', '.join(sram_watch.ENABLES)} must stay 0 in every shift cycle")
 +    else:
 +        say(f"watching 0 macros, {args.top} holds no {sram_watch.MACRO_CELL}")
-+    if args.macros is not None and len(macros) != args.macros:
++    if len(macros) != args.macros:
 +        error = f"{len(macros)} {sram_watch.MACRO_CELL} macros found in {args.top}, {args.macros} expected"
 +        say(f"FAIL {error}")
 +        failures.append(error)
@@ -119,7 +115,7 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
      files = [models, *args.sram, *args.netlist, os.path.join(HERE, "scan_tb.sv")]
      trace_path = os.path.abspath(os.path.join(args.out, "shift_trace.txt"))
      if os.path.exists(trace_path):
-@@ -260,11 +283,11 @@
+@@ -260,11 +286,11 @@
      error = compile_and_run(args, files, chain_count, cycles, trace_path)
      data = None
      if error is None:
@@ -133,7 +129,7 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
  
      # Compare every chain
      passed = failed = 0
-@@ -284,9 +307,26 @@
+@@ -284,9 +310,26 @@
      if len(expected) != chain_count:
          say(f"FAIL {len(expected)} chains expected, {chain_count} in the netlist")
          failed += 1
@@ -160,6 +156,26 @@ diff -ruN a/tests/scan/scan_flush.py b/tests/scan/scan_flush.py
      return 0 if result == "PASS" else 1
  
  
+diff -ruN a/tests/scan/scan_flush_bad.sh b/tests/scan/scan_flush_bad.sh
+--- a/tests/scan/scan_flush_bad.sh
++++ b/tests/scan/scan_flush_bad.sh
+@@ -15,14 +15,14 @@
+ # Check the copy on its own trace
+ echo "scan_flush_bad: checking the broken netlist"
+ "$python" tests/scan/scan_flush.py --top shf_tile --netlist "$out/shf_tile_broken.v" \
+-  --sram macros/fakeram7_64x256.sv --simulator "$simulator" --out "$out/traced" > "$out/traced.log" 2>&1
++  --sram macros/fakeram7_64x256.sv --macros 0 --simulator "$simulator" --out "$out/traced" > "$out/traced.log" 2>&1
+ traced=$?
+ grep -E "FAIL|PASS" "$out/traced.log"
+ 
+ # Check the copy against the intact netlist's chains, so that the simulation has to find the cut
+ echo "scan_flush_bad: simulating the broken netlist against the intact chains"
+ "$python" tests/scan/scan_flush.py --top shf_tile --netlist "$out/shf_tile_broken.v" \
+-  --sram macros/fakeram7_64x256.sv --simulator "$simulator" --out "$out/simulated" \
++  --sram macros/fakeram7_64x256.sv --macros 0 --simulator "$simulator" --out "$out/simulated" \
+   --expect "$out/intact_chains.json" > "$out/simulated.log" 2>&1
+ simulated=$?
+ grep -E "FAIL|PASS" "$out/simulated.log"
 diff -ruN a/tests/scan/scan_tb.sv b/tests/scan/scan_tb.sv
 --- a/tests/scan/scan_tb.sv
 +++ b/tests/scan/scan_tb.sv
