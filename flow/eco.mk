@@ -66,9 +66,14 @@ eco-check-layout:
 	openroad -python -exit scripts/check_floorplan.py -- --level top --stage final \
 	  --config $(TOP_CONFIG) $(ECO_PATCH_RESULTS)/6_final.odb
 
+# The patched scan flush also requires every SRAM enable at 0 in shift.
+ECO_SCAN_FLUSH = $(PYTHON) $(ECO_SOURCE)/tests/scan/scan_flush.py --sram macros/fakeram7_64x256.sv \
+	--simulator $(SCAN_SIMULATOR)
+
 eco-scan-flush: eco-source
-	$(PYTHON) $(ECO_SOURCE)/tests/scan/scan_flush.py --sram macros/fakeram7_64x256.sv --simulator $(SCAN_SIMULATOR) \
-	  --top dibbler_shf --netlist $(ECO_PATCH_RESULTS)/6_final.v --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_BUILD)/eco
+	$(ECO_SCAN_FLUSH) --top shf_tile --macros 0 --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_BUILD)/eco-tile
+	$(ECO_SCAN_FLUSH) --top dibbler_shf --macros 16 --netlist $(ECO_PATCH_RESULTS)/6_final.v \
+	  --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_BUILD)/eco-top
 
 eco-checks:
 	$(MAKE) --no-print-directory checks TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS_BUILD=build/checks-eco
