@@ -108,3 +108,15 @@ signoff-eco-release:
 release-1.1:
 	@if [ -e $(FLOW_STAMPS) ]; then echo "release-1.1: $(FLOW_STAMPS) exists; a release run starts from an empty build folder"; exit 1; fi
 	@$(MAKE) --no-print-directory signoff-eco-release SIGNOFF_ARGS=--release SIGNOFF_HANDOFF=1
+
+# The patched scan flush must fail on release 1.0's top, whose SRAM enables
+# follow the chain data in shift
+.PHONY: test-eco-scan-flush
+test-eco-scan-flush: eco-source
+	@echo "test-eco-scan-flush: the patched scan flush on release 1.0's final top"
+	@$(ECO_SCAN_FLUSH) --top dibbler_shf --macros 16 --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) \
+	  --out $(SCAN_BUILD)/eco-bad > $(SCAN_BUILD)/eco-bad.log 2>&1; status=$$?; \
+	grep -E '^.*sram: FAIL' $(SCAN_BUILD)/eco-bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'sram: FAIL, 16 of 16 macros' $(SCAN_BUILD)/eco-bad.log; then \
+	  echo "test-eco-scan-flush: FAIL, the check did not fail on all 16 macros, see $(SCAN_BUILD)/eco-bad.log"; exit 1; fi; \
+	echo "test-eco-scan-flush: failed on release 1.0's top as expected"
