@@ -114,6 +114,7 @@ release-1.1:
 .PHONY: test-eco-scan-flush
 test-eco-scan-flush: eco-source
 	@echo "test-eco-scan-flush: the patched scan flush on release 1.0's final top"
+	@mkdir -p $(SCAN_BUILD)
 	@$(ECO_SCAN_FLUSH) --top dibbler_shf --macros 16 --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) \
 	  --out $(SCAN_BUILD)/eco-bad > $(SCAN_BUILD)/eco-bad.log 2>&1; status=$$?; \
 	grep -E '^.*sram: FAIL' $(SCAN_BUILD)/eco-bad.log; \
