@@ -137,7 +137,7 @@ After a start the status becomes waiting, and ``cmd_ready`` falls at most 1 us a
 
 Reads of ``BIST_STATUS`` lag the core by up to 2 us, so poll it until it reads 3 or 4. A start while the BIST is waiting or running is ignored, and a start after a result runs the test again. A core reset ends the BIST and returns the status to idle. After a ring reset alone, ``BIST_STATUS`` reads 0 until the next copy from the core, within 2 us.
 
-A BIST start or counter clear is lost if either reset is asserted before the core takes it, including while it waits behind an earlier transfer, and also if it is written in the first 4 ``ring_clk`` cycles after ``rst_n`` rises. The Dibbler-SHF interface, section Ring registers, gives the cycles. After releasing a reset, wait until ``cmd_ready`` is high again before you write a start or a clear, and read ``BIST_STATUS`` to see that a start was taken.
+A BIST start or counter clear is lost if either reset is asserted before the core takes it, including while it waits behind an earlier transfer, and also if it is written in the first 7 ``ring_clk`` cycles after ``rst_n`` rises. The Dibbler-SHF interface, section Ring registers, gives the cycles. After releasing a reset, wait until ``cmd_ready`` is high again before you write a start or a clear, and read ``BIST_STATUS`` to see that a start was taken.
 
 Scan
 ----

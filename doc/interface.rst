@@ -316,7 +316,7 @@ A BIST start or counter clear crosses to the core in a transfer. If the core tak
 - Either reset is asserted while its own transfer is under way, that is, before the core takes it.
 - ``ring_rst_n`` is low at the end of cycle a + 1. ``ring_rst_n`` reaches the core through a two-stage synchronizer, and the core waits for it before it acts.
 
-A start or clear is carried out when ``ring_rst_n`` is still high at the end of cycle a + 2 and ``rst_n`` stays high until the core acts. The ring domain sees a core reset through a two-stage synchronizer on ``ring_clk``, so a start or clear written in the first 4 ``ring_clk`` cycles after ``rst_n`` rises can also be lost. A core reset ends the BIST and clears the counters, so a start or clear that the core acted on just before a core reset has no effect after it either. A profile write in the same position is not lost in effect, because after either reset the core receives all four profiles again.
+A start or clear is carried out when ``ring_rst_n`` is still high at the end of cycle a + 2 and ``rst_n`` stays high until the core acts. The ring domain sees a core reset through a two-stage synchronizer on ``ring_clk``, up to four ``ring_clk`` cycles late, and may launch a transfer in that time. The core therefore takes no transfer whose request it first sees in its first 63 ``clk`` cycles out of reset, and acknowledges such a transfer without applying it. A start or clear written in the first 7 ``ring_clk`` cycles after ``rst_n`` rises can therefore also be lost, and one written later is carried out. A core reset ends the BIST and clears the counters, so a start or clear that the core acted on just before a core reset has no effect after it either. A profile write in the same position is not lost in effect, because after either reset the core receives all four profiles again.
 
 BIST
 ----

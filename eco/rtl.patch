@@ -47,8 +47,12 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
    logic                  command_work;
    logic                  command_launch;
    logic                  command_request_q;
-@@ -64,6 +65,8 @@
+@@ -62,8 +63,12 @@
+   logic                  command_request_sync;
+   logic                  command_acknowledge_q;
    logic                  command_armed_q;
++  logic [5:0]            release_count_q;
++  logic                  release_done;
    logic                  command_accept;
    logic                  command_accepted_q;
 +  logic [1:0]            command_commit_q;
@@ -56,7 +60,7 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
    logic                  copy_enable;
    logic                  copy_clk;
    logic [PROFILES-1:0]   copy_format_q;
-@@ -73,7 +76,6 @@
+@@ -73,7 +78,6 @@
    logic                  profiles_valid_q;
    logic                  status_request_sync;
    logic                  status_acknowledge_q;
@@ -64,7 +68,7 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
    logic                  status_capture;
    logic                  holding_enable;
    logic                  holding_clk;
-@@ -139,7 +141,16 @@
+@@ -139,7 +143,16 @@
      .sync_out (profiles_valid_sync)
    );
  
@@ -81,7 +85,7 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
        profile_pending_q <= 1'b0;
-@@ -147,8 +158,8 @@
+@@ -147,8 +160,8 @@
        clear_pending_q <= '0;
      end else begin
        profile_pending_q <= (|profile_write) || (profile_pending_q && !command_launch);
@@ -92,7 +96,35 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
      end
    end
  
-@@ -247,39 +258,44 @@
+@@ -209,17 +222,26 @@
+ 
+   assign command_accept = rst_n && ring_reset_seen_n && command_armed_q && command_request_sync && !command_acknowledge_q;
+ 
++  // Count the first cycles after a core reset
++  // The ring side sees a core reset up to four ring_clk cycles late and can
++  // launch a transfer meanwhile, also after a short reset has ended. The core
++  // arms only after 63 cycles out of reset, so such a transfer is acknowledged
++  // without being applied.
++  assign release_done = &release_count_q;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       command_acknowledge_q <= 1'b0;
+       command_armed_q <= 1'b0;
+       command_accepted_q <= 1'b0;
+       profiles_valid_q <= 1'b0;
++      release_count_q <= '0;
+     end else begin
+       command_acknowledge_q <= command_request_sync;
+-      command_armed_q <= ring_reset_seen_n && (command_armed_q || !command_request_sync);
++      command_armed_q <= ring_reset_seen_n && release_done && (command_armed_q || !command_request_sync);
+       command_accepted_q <= command_accept;
+       profiles_valid_q <= ring_reset_seen_n && (profiles_valid_q || command_accept);
++      release_count_q <= release_count_q + 6'(!release_done);
+     end
+   end
+ 
+@@ -247,39 +269,44 @@
      end
    end
  
