@@ -12,6 +12,7 @@ set ::masters {
   and3 AND3x1_ASAP7_75t_L
   nand2 NAND2x1_ASAP7_75t_L
   ao22 AO22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
 }
 set ::added {}
 set ::removed {}
@@ -292,6 +293,52 @@ foreach iterm $accepted_logic {
   move_pin $iterm $apply_n
 }
 puts "eco_patch: [llength $accepted_logic] loads of command_accepted_q moved to the delayed accept"
+
+# Core side: arm for transfers only after 63 cycles out of reset
+# The six counter flops follow command_armed_q on its chain and clock. Each
+# bit toggles while the lower ones are all 1 and the count is not yet full.
+set command_armed [find_inst {u_config.command_armed_q$_SDFF_PN0_}]
+set count_bits {}
+set count_flops {}
+foreach bit {0 1 2 3 4 5} {
+  set next [add_net eco_release_count_next_$bit]
+  set count_n [add_net eco_release_count_n_$bit]
+  lappend count_flops [add_cell flop "u_config.release_count_q\\\[$bit\\\]\$_SDFF_PN0_" \
+    [list D $next CLK [pin_net $command_armed CLK] SE [pin_net $command_armed SE] QN $count_n]]
+  set count [add_net eco_release_count_$bit]
+  add_cell inv eco_release_count_inv_$bit [list A $count_n Y $count]
+  lappend count_bits $count
+}
+set lower_ones [lindex $count_bits 0]
+set all_ones [list $lower_ones]
+foreach bit {1 2 3 4 5} {
+  set lower_ones_next [add_net eco_release_count_ones_$bit]
+  add_cell and2 eco_release_count_ones_gate_$bit [list A $lower_ones B [lindex $count_bits $bit] Y $lower_ones_next]
+  set lower_ones $lower_ones_next
+  lappend all_ones $lower_ones
+}
+set release_done $lower_ones
+set counting [add_net eco_release_counting]
+add_cell inv eco_release_counting_inv [list A $release_done Y $counting]
+foreach bit {0 1 2 3 4 5} {
+  if {$bit == 0} {
+    set toggle $counting
+  } else {
+    set toggle [add_net eco_release_count_toggle_$bit]
+    add_cell and2 eco_release_count_toggle_gate_$bit [list A $counting B [lindex $all_ones [expr {$bit - 1}]] Y $toggle]
+  }
+  set flipped [add_net eco_release_count_flipped_$bit]
+  add_cell xor2 eco_release_count_xor_$bit [list A [lindex $count_bits $bit] B $toggle Y $flipped]
+  add_cell and2 eco_release_count_reset_gate_$bit \
+    [list A $flipped B $core_rst_n Y [find_net eco_release_count_next_$bit]]
+}
+chain_after $command_armed $count_flops
+
+# Hold the armed flag low until the count is full
+set armed_data [$command_armed findITerm D]
+set armed_next [add_net eco_command_armed_next]
+add_cell and2 eco_command_armed_gate [list A [$armed_data getNet] B $release_done Y $armed_next]
+move_pin $armed_data $armed_next
 
 # Status handshake: answer in reset too, without the armed flag
 set request_sync [find_inst {u_config.u_status_request_sync.sync_out$_DFF_P_}]
