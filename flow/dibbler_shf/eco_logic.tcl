@@ -103,12 +103,19 @@ proc sinks {iterm} {
   return $found
 }
 
-# Split a flop's output loads into the scan chain's and the logic's
-# A chain load reaches only scan inputs and lockup latches. A load that
-# reaches both would need its buffers split, which this patch never meets.
+# Scan inputs and lockup latches among a load pin's sinks
+proc is_scan_sink {sink} {
+  return [expr {$sink ne "port" && ([[$sink getMTerm] getName] eq "SI"
+    || [string match DLL* [[[$sink getInst] getMaster] getName]])}]
+}
+
+# Split a flop's output loads into the scan chain's, the logic's and those
+# that reach both
+# A hold buffer on the chain can also feed logic, since repair shares it.
 proc output_loads {flop} {
   set chain {}
   set logic {}
+  set both {}
   foreach iterm [[pin_net $flop QN] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -116,38 +123,49 @@ proc output_loads {flop} {
     set scan 0
     set other 0
     foreach sink [sinks $iterm] {
-      if {$sink ne "port" && ([[$sink getMTerm] getName] eq "SI" || [string match DLL* [[[$sink getInst] getMaster] getName]])} {
+      if {[is_scan_sink $sink]} {
         incr scan
       } else {
         incr other
       }
     }
     if {$scan && $other} {
-      error "eco_patch: [[$iterm getInst] getName] feeds both the chain and logic"
-    }
-    if {$scan} {
+      lappend both $iterm
+    } elseif {$scan} {
       lappend chain $iterm
     } else {
       lappend logic $iterm
     }
   }
-  return [list $chain $logic]
+  return [list $chain $logic $both]
 }
 
 # Insert new scan flops into the chain right after an existing one
+# A load that reaches the chain and logic keeps the logic, and the chain's
+# pins behind it move to the new flops.
 proc chain_after {flop new_flops} {
-  lassign [output_loads $flop] chain logic
-  if {![llength $chain]} {
-    error "eco_patch: [$flop getName] is on no chain"
-  }
+  lassign [output_loads $flop] chain logic both
   set previous [pin_net $flop QN]
   foreach new $new_flops {
     [$new findITerm SI] connect $previous
     touch $previous
     set previous [pin_net $new QN]
   }
+  set moved 0
   foreach iterm $chain {
     move_pin $iterm $previous
+    incr moved
+  }
+  foreach iterm $both {
+    foreach sink [sinks $iterm] {
+      if {[is_scan_sink $sink]} {
+        move_pin $sink $previous
+        incr moved
+      }
+    }
+  }
+  if {!$moved} {
+    error "eco_patch: [$flop getName] is on no chain"
   }
 }
 
@@ -266,7 +284,7 @@ set accepted [find_inst {u_config.command_accepted_q$_SDFF_PN0_}]
 set core_clock [pin_net $accepted CLK]
 set core_scan_enable [pin_net $accepted SE]
 set accepted_n [pin_net $accepted QN]
-lassign [output_loads $accepted] accepted_chain accepted_logic
+lassign [output_loads $accepted] accepted_chain accepted_logic accepted_both
 set accepted_q [add_net eco_command_accepted]
 add_cell inv eco_command_accepted_inv [list A $accepted_n Y $accepted_q]
 set commit_d0 [add_net eco_command_commit_next_0]
@@ -289,10 +307,10 @@ add_cell nand2 eco_command_apply_gate [list A $commit_q1 B $ring_reset_seen_n Y 
 chain_after $accepted $commit_flops
 
 # Feed the start and clear logic from the delayed accept
-foreach iterm $accepted_logic {
+foreach iterm [concat $accepted_logic $accepted_both] {
   move_pin $iterm $apply_n
 }
-puts "eco_patch: [llength $accepted_logic] loads of command_accepted_q moved to the delayed accept"
+puts "eco_patch: [llength [concat $accepted_logic $accepted_both]] loads of command_accepted_q moved to the delayed accept"
 
 # Core side: arm for transfers only after 63 cycles out of reset
 # The six counter flops follow command_armed_q on its chain and clock. Each
@@ -363,9 +381,9 @@ touch $armed_d
 [$armed findITerm D] disconnect
 sweep $armed_d
 set armed_si [pin_net $armed SI]
-lassign [output_loads $armed] armed_chain armed_logic
-if {[llength $armed_logic]} {
-  error "eco_patch: status_armed_q still feeds [llength $armed_logic] logic pins"
+lassign [output_loads $armed] armed_chain armed_logic armed_both
+if {[llength $armed_logic] || [llength $armed_both]} {
+  error "eco_patch: status_armed_q still feeds [llength [concat $armed_logic $armed_both]] logic pins"
 }
 foreach iterm $armed_chain {
   move_pin $iterm $armed_si
