@@ -13,6 +13,7 @@ set ::masters {
   nand2 NAND2x1_ASAP7_75t_L
   ao22 AO22x1_ASAP7_75t_L
   xor2 XOR2x1_ASAP7_75t_L
+  and2_fast AND2x2_ASAP7_75t_SL
 }
 set ::added {}
 set ::removed {}
@@ -396,7 +397,8 @@ odb::dbNet_destroy $armed_out
 
 # SRAM enables: hold ce_in and we_in inactive while scan_en is 1
 # Each half of the die takes scan_en from the scan enable net of the flop
-# nearest its macros' pins, a leaf of the enable's buffer tree.
+# nearest its macros' pins, a leaf of the enable's buffer tree. The gates are
+# SLVT, because the enables reach the macros late in the cycle.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -446,7 +448,7 @@ foreach side {west east} {
     foreach pin {ce_in we_in} {
       set iterm [$macro findITerm $pin]
       set gated [add_net eco_${stem}_$pin]
-      add_cell and2 eco_${stem}_${pin}_gate [list A [$iterm getNet] B $scan_enable_n Y $gated]
+      add_cell and2_fast eco_${stem}_${pin}_gate [list A [$iterm getNet] B $scan_enable_n Y $gated]
       move_pin $iterm $gated
     }
   }

@@ -9,39 +9,55 @@ global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/eco_logic.tcl
 
 # Place the new cells in free sites next to what they connect
-# Each goes to the mean of its pins (wide nets such as the resets and scan
-# enables aside). The fill cells around that point are taken out, and every
-# other cell is locked, so that only new cells move and the rest of release
-# 1.0's placement, fill included, stays.
-set micron [$block getDbUnitsPerMicron]
-set reach_x [expr {3 * $micron}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set room {}
-foreach inst $::added {
+# Each goes to the mean of the pins on its nets of up to 8 pins, or of all its
+# nets where it has none, counting a macro's pin where it lies. The fill cells
+# around that point are taken out, and every other cell is locked, so that
+# only new cells move and the rest of release 1.0's placement, fill included,
+# stays.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc neighbour_mean {inst max_pins} {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 20} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $max_pins} {
       continue
     }
     foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+      if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} {
         continue
       }
-      set box [$other_inst getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [pin_point $other] px py
+      incr x $px
+      incr y $py
       incr count
     }
   }
   if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set reach_x [expr {3 * $micron}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set room {}
+foreach inst $::added {
+  set point [neighbour_mean $inst 8]
+  if {![llength $point]} {
+    set point [neighbour_mean $inst 1000000]
+  }
+  if {![llength $point]} {
     error "eco_patch: no placed neighbour for [$inst getName]"
   }
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
+  lassign $point x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend room [list [expr {$x - $reach_x}] [expr {$y - $row_height}] [expr {$x + $reach_x}] [expr {$y + 2 * $row_height}]]
