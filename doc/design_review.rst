@@ -119,3 +119,50 @@ The outline locked at RTL freeze (512 x 320 um, with a tile of 54.432 x 111.24 u
      - low
      - Run 020 records the placement and its area, and the floorplan check fails outside the band.
      - run 020, ``make test-check-floorplan-tile``
+
+The functional change of release 1.1 was worked through in the same way, against the interface page: the three changes, the tests that show them, and what sign-off's checks can and cannot see of them. That gave cases 20 to 26. Case 22 was found by the patched bench's sweeps on the first version of the RTL patch, which dropped only the starts that the ring side saw during a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Sign-off's bench takes at most twelve runs, and all twelve are in use, so new runs for the reset cases would push out runs that catch mutants today.
+     - medium
+     - The reset cases go into the existing ``core_reset`` and ``ring_reset`` runs, which keep every check that they made before.
+     - ``core_reset``, ``ring_reset`` on the patched copy; mutants on the patched copy
+   * - 21
+     - The SRAM enables in shift cannot be seen in the RTL, which has no chains, nor by ``equiv`` and ``rtl``, which compare with ``scan_en`` held at 0.
+     - high
+     - The scan flush of the final netlists fails when any macro sees ``ce_in`` or ``we_in`` at 1 or unknown while ``scan_en`` is 1.
+     - ``make eco-scan-flush``, and ``make test-eco-scan-flush`` on release 1.0's netlist
+   * - 22
+     - A start written while a reset is asserted can be carried out if the write is taken before the ring domain sees the core reset, because the page's clause says "written" and the ring sees the reset up to four ``ring_clk`` cycles late.
+     - high
+     - The ring side drops a start or clear while it sees a core reset, and the core refuses transfers that reach it in its first 63 cycles out of reset. The page gives the window after release in which a write can still be lost.
+     - ``core_reset`` start sweeps over a 16-cycle reset
+   * - 23
+     - A reset that begins while a status snapshot is acknowledged leaves the pre-reset snapshot in the holding register, and release 1.0 copies it into the mirror when the reset ends.
+     - high
+     - The core answers snapshot requests during a core reset too, so the holding register takes the reset values within one snapshot loop.
+     - ``core_reset`` snapshot sweep over one loop, with reads in the first ring cycles after release
+   * - 24
+     - A start or clear waiting behind an unacknowledged profile write when a reset comes is carried out by the next transfer.
+     - high
+     - The reset row governs. The ring side drops waiting starts and clears on a core reset, and a ring reset clears them.
+     - ``core_reset`` and ``ring_reset`` sweeps behind a profile write
+   * - 25
+     - ``ring_rst_n`` reaches the core through a two-stage synchronizer, so a ring reset asserted just before the core takes a transfer does not stop it.
+     - medium
+     - The core acts on a start or clear three cycles after taking it, and only while it has not seen a ring reset.
+     - ``ring_reset`` start and clear sweeps
+   * - 26
+     - Mutants are numbered in the order of the draw, which follows each expression's text, so a number names a different site once the RTL changes.
+     - low
+     - Records name mutants by their site and change.
+     - run record of the ECO's mutants
