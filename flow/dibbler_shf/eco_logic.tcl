@@ -14,6 +14,7 @@ set ::masters {
   ao22 AO22x1_ASAP7_75t_L
   xor2 XOR2x1_ASAP7_75t_L
   and2_fast AND2x2_ASAP7_75t_SL
+  delay HB2xp67_ASAP7_75t_L
 }
 set ::added {}
 set ::removed {}
@@ -143,13 +144,18 @@ proc output_loads {flop} {
 
 # Insert new scan flops into the chain right after an existing one
 # A load that reaches the chain and logic keeps the logic, and the chain's
-# pins behind it move to the new flops.
+# pins behind it move to the new flops. Each new scan input takes a delay
+# cell, because the flow's hold repair does not run again after the ECO and
+# a flop's output straight into its neighbour's scan input read about +14 ps
+# of hold on estimated wires.
 proc chain_after {flop new_flops} {
   lassign [output_loads $flop] chain logic both
   set previous [pin_net $flop QN]
   foreach new $new_flops {
-    [$new findITerm SI] connect $previous
-    touch $previous
+    set stem [regsub -all {[^A-Za-z0-9]+} [lindex [split [$new getName] $] 0] _]
+    set delayed [add_net eco_${stem}_scan_in]
+    add_cell delay eco_${stem}_scan_hold [list A $previous Y $delayed]
+    [$new findITerm SI] connect $delayed
     set previous [pin_net $new QN]
   }
   set moved 0
