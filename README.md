@@ -40,7 +40,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Power at the workload (TT) | | tile 5.35 mW, block 165.3 mW | a92e03f, runs/031 (as run 030) | estimate |
 | Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | a92e03f, runs/031 (as run 030) | met |
 | Latency (`bench_latency_cycles`) | at most 11 | 7 | a92e03f, runs/031 (as run 030) | met |
-| Mutants caught (all modules, control logic) | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 equivalent, with reasons |
+| Mutants caught (all modules, control logic), release 1.0 | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 survivors: the status mirror loading before the acknowledge (which during a core reset reads the reset values the page asks for, where release 1.0 kept stale counts) and the profile copy loading every cycle (which the page's 1 us window allows) |
 | Cells, placed | 204,000 planned | 302,780 (8 x 30,049 and 62,388) | a92e03f, runs/031 (as run 030) | above plan, see the specification's Size |
 | SLVT share of cells | at most 35% | 0.3% of 302,780 (tile 0.2%, top 0.7%) | `make checks`, a92e03f, runs/031 | met |
 | Flat timing across the hierarchy | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF | `make checks`, a92e03f, runs/031 | met |
