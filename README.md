@@ -10,7 +10,7 @@ Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute u
 
 Run 031 repeated runs 026 and 030 stage for stage. Its figures equal theirs, and so does every view it wrote. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` still builds it.
 
-**Release 1.1 is in progress and not yet made.** It is release 1.0's layout with a functional ECO on the top for three places where 1.0 departs from the interface specification: ring reads during a core reset now return the reset values and never counts from before the reset, a BIST start or counter clear caught by either reset is lost as the page states, and every SRAM macro's enables are held inactive in scan shift. The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`), and the ECO is a script on release 1.0's final database (`make eco-patch`) with its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, which includes the same locked limits and a `[frozen]` table. On the patched copy all twelve bench runs pass (runs/032), and on release 1.0's placed top the scripted netlist change passes sign-off's `equiv` against the resynthesized patched RTL, `rtl`, `crossings` and `gatesim`. The ECO has not yet been run on the final database, so no figure in the table below is release 1.1's, except the two bench rows marked 1.1. `make release-1.1` will build it from an empty build folder. The tile does not change.
+**Release 1.1 is in progress and not yet made.** It is release 1.0's layout with a functional ECO on the top for three places where 1.0 departs from the interface specification: ring reads during a core reset now return the reset values and never counts from before the reset, a BIST start or counter clear caught by either reset is lost as the page states, and every SRAM macro's enables are held inactive in scan shift. The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`), and the ECO is a script on release 1.0's final database (`make eco-patch`) with its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, which includes the same locked limits and a `[frozen]` table. On the patched copy all twelve bench runs pass (runs/032), and on release 1.0's placed top the scripted netlist change passes sign-off's `equiv` against the resynthesized patched RTL, `rtl`, `crossings` and `gatesim`. The ECO has not yet been run on the final database, so no figure in the table below is release 1.1's except the mutant row marked 1.1. `make release-1.1` will build it from an empty build folder. The tile does not change.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
