@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe release 1.1, which is release 1.0's layout with a functional ECO. The section Changes in release 1.1 lists what differs at the ports.
+These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe the behaviour of release 1.1, which is release 1.0's layout with a functional ECO on the top, and the section Changes in release 1.1 lists what differs at the ports. The timing, power and drop figures are release 1.0's (run 031), because release 1.1 has not yet been made.
 
 Operand collector
 -----------------
