@@ -71,6 +71,7 @@ foreach inst [$block getInsts] {
   foreach area $room {
     lassign $area x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend ::removed "[$inst getName] [[$inst getMaster] getName]"
       odb::dbInst_destroy $inst
       incr fill_removed
       break
@@ -146,3 +147,13 @@ if {![design_is_routed]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco_patch: wrote 5_route.odb"
+
+# List the cells that the patch added and removed, for the frozen table
+set channel [open $::env(RESULTS_DIR)/eco_patch_cells.txt w]
+foreach inst $::added {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach entry $::removed {
+  puts $channel "removed $entry"
+}
+close $channel
