@@ -11,9 +11,8 @@ source $::env(TOP_FLOW_DIR)/eco_logic.tcl
 # Place the new cells in free sites next to what they connect
 # Each goes to the mean of the pins on its nets of up to 8 pins, or of all its
 # nets where it has none, counting a macro's pin where it lies. The fill cells
-# around that point are taken out, and every other cell is locked, so that
-# only new cells move and the rest of release 1.0's placement, fill included,
-# stays.
+# around those points are taken out, and every other cell is locked, so that
+# only new cells move and the rest of release 1.0's placement stays.
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
@@ -46,9 +45,8 @@ proc neighbour_mean {inst max_pins} {
 }
 
 set micron [$block getDbUnitsPerMicron]
-set reach_x [expr {3 * $micron}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set room {}
+set targets {}
 foreach inst $::added {
   set point [neighbour_mean $inst 8]
   if {![llength $point]} {
@@ -57,38 +55,60 @@ foreach inst $::added {
   if {![llength $point]} {
     error "eco_patch: no placed neighbour for [$inst getName]"
   }
-  lassign $point x y
-  $inst setLocation $x $y
+  $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
-  lappend room [list [expr {$x - $reach_x}] [expr {$y - $row_height}] [expr {$x + $reach_x}] [expr {$y + 2 * $row_height}]]
+  lappend targets $inst $point
 }
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
+
+# Legalize, taking out more fill around the targets after each failure
+# The SRAM enable gates crowd the macros' pin channels, where 3 um and one row
+# either side left three of them without a site on release 1.0's database.
+set placed 0
+foreach scale {1 2 4} {
+  set reach_x [expr {3 * $scale * $micron}]
+  set reach_y [expr {$scale * $row_height}]
+  foreach {inst point} $targets {
+    lassign $point x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
   }
-  set box [$inst getBBox]
-  foreach area $room {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend ::removed "[$inst getName] [[$inst getMaster] getName]"
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {new point} $targets {
+      lassign $point x y
+      if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x
+          && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $row_height + $reach_y} {
+        lappend ::removed "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        incr fill_removed
+        break
+      }
     }
   }
-}
-puts "eco_patch: $fill_removed fill cells taken out around the new cells"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  puts "eco_patch: $fill_removed fill cells taken out within [expr {3 * $scale}] um and $scale rows of the new cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$failed} {
+    set placed 1
+    break
+  }
+  puts "eco_patch: legalization failed ($message)"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {!$placed} {
+  error "eco_patch: the new cells found no sites"
 }
 foreach inst $::added {
   lassign [$inst getLocation] x y
