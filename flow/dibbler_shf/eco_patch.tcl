@@ -9,8 +9,9 @@ global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/eco_logic.tcl
 
 # Place the new cells in free sites next to what they connect
-# Each goes to the mean of the pins on its nets of up to 8 pins, or of all its
-# nets where it has none, counting a macro's pin where it lies. The fill cells
+# A cell that drives a macro pin goes to that pin. Any other goes to the mean
+# of the pins on its nets of up to 8 pins, or of all its nets where it has
+# none. The fill cells
 # around those points are taken out, and every other cell is locked, so that
 # only new cells move and the rest of release 1.0's placement stays.
 proc pin_point {iterm} {
@@ -31,6 +32,9 @@ proc neighbour_mean {inst max_pins} {
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} {
         continue
+      }
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return [pin_point $other]
       }
       lassign [pin_point $other] px py
       incr x $px
@@ -97,7 +101,7 @@ foreach scale {1 2 4} {
       lappend locked $inst
     }
   }
-  set failed [catch {detailed_placement} message]
+  set failed [catch {detailed_placement -max_displacement [list [expr {500 * $scale}] [expr {100 * $scale}]]} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
