@@ -19,7 +19,12 @@ reason = "the core's reset, already synchronized on clk, into a two-stage synchr
 [frozen]
 start = "build/flow/top/results/asap7/dibbler_shf/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on release 1.0's routed top: only the patch's cells are added or removed, and no other cell moves"
+except = [
+  "u_config.command_commit_q*", "u_config.release_count_q*", "u_config.u_core_reset_seen_sync*",
+  "u_config.status_armed_q*", "_41691_", "_41692_", "_41693_", "_41694_", "_44643_",
+  "hold28692", "hold36134", "hold39985", "FILLER_*",
+]
+reason = "release 1.1 is a functional ECO on release 1.0's routed top. The patch adds ten flops, which join the clock tree, and removes status_armed_q with five gates of its logic and three hold buffers that the change leaves without loads (eco_patch_cells.txt in the variant's results lists them). Fill cells are taken out where the new cells go. No other cell moves."
 
 [[goal]]
 figure = "cells_moved"
