@@ -22,9 +22,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_config.command_commit_q*", "u_config.release_count_q*", "u_config.u_core_reset_seen_sync*",
   "u_config.status_armed_q*", "_41691_", "_41692_", "_41693_", "_41694_", "_44643_",
-  "hold28692", "hold36134", "hold39985", "FILLER_*",
+  "hold28692", "hold36134", "hold39985",
 ]
-reason = "release 1.1 is a functional ECO on release 1.0's routed top. The patch adds ten flops, which join the clock tree, and removes status_armed_q with five gates of its logic and three hold buffers that the change leaves without loads (eco_patch_cells.txt in the variant's results lists them). Fill cells are taken out where the new cells go. No other cell moves."
+reason = "release 1.1 is a functional ECO on release 1.0's routed top. The patch adds ten flops, which join the clock tree, and removes status_armed_q with five gates of its logic and three hold buffers that the change leaves without loads (eco_patch_cells.txt in the variant's results lists them). Fill cells are taken out where the new cells go and put back around them, and the check does not count them. No other cell moves."
 
 [[goal]]
 figure = "cells_moved"

@@ -144,10 +144,11 @@ proc output_loads {flop} {
 
 # Insert new scan flops into the chain right after an existing one
 # A load that reaches the chain and logic keeps the logic, and the chain's
-# pins behind it move to the new flops. Each new scan input takes a delay
-# cell, because the flow's hold repair does not run again after the ECO and
-# a flop's output straight into its neighbour's scan input read about +14 ps
-# of hold on estimated wires.
+# pins behind it move to the new flops. Each new scan input, and the chain's
+# next element, takes a delay cell, because the flow's hold repair does not
+# run again after the ECO: a flop's output straight into its neighbour's scan
+# input read about +14 ps of hold on estimated wires, and the last counter
+# flop into command_accepted_q's scan input -20.4 ps at FF in sign-off.
 proc chain_after {flop new_flops} {
   lassign [output_loads $flop] chain logic both
   set previous [pin_net $flop QN]
@@ -158,6 +159,10 @@ proc chain_after {flop new_flops} {
     [$new findITerm SI] connect $delayed
     set previous [pin_net $new QN]
   }
+  set stem [regsub -all {[^A-Za-z0-9]+} [lindex [split [[lindex $new_flops end] getName] $] 0] _]
+  set delayed [add_net eco_${stem}_scan_out]
+  add_cell delay eco_${stem}_scan_out_hold [list A $previous Y $delayed]
+  set previous $delayed
   set moved 0
   foreach iterm $chain {
     move_pin $iterm $previous
@@ -402,9 +407,12 @@ dict unset ::touched [$armed_out getName]
 odb::dbNet_destroy $armed_out
 
 # SRAM enables: hold ce_in and we_in inactive while scan_en is 1
-# Each half of the die takes scan_en from the scan enable net of the flop
-# nearest its macros' pins, a leaf of the enable's buffer tree. The gates are
-# SLVT, because the enables reach the macros late in the cycle.
+# Each macro takes scan_en from the scan enable net of the flop nearest its
+# pins, a leaf of the enable's buffer tree, through an inverter of its own.
+# One inverter for each half of the die left its 16 gates' inputs at 0.531 ns
+# of slew at SS in sign-off, and the two macros of a bank lie in different
+# halves. The gates are SLVT, because the enables
+# reach the macros late in the cycle.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -414,26 +422,14 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 16} {
   error "eco_patch: [llength $macros] SRAM macros, where 16 were expected"
 }
-set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set sides {west {} east {}}
 foreach macro $macros {
-  set side [expr {[[$macro getBBox] xMin] < $die_middle ? "west" : "east"}]
-  dict lappend sides $side $macro
-}
-foreach side {west east} {
   set x 0
   set y 0
-  set count 0
-  foreach macro [dict get $sides $side] {
-    foreach pin {ce_in we_in} {
-      lassign [[$macro findITerm $pin] getAvgXY] found px py
-      incr x $px
-      incr y $py
-      incr count
-    }
+  foreach pin {ce_in we_in} {
+    set box [[$macro findITerm $pin] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 4}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 4}]
   }
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
   set nearest "NULL"
   set best 0
   foreach inst [$block getInsts] {
@@ -447,16 +443,14 @@ foreach side {west east} {
       set best $distance
     }
   }
-  set scan_enable_n [add_net eco_sram_scan_en_n_$side]
-  add_cell inv eco_sram_scan_en_inv_$side [list A [pin_net $nearest SE] Y $scan_enable_n]
-  foreach macro [dict get $sides $side] {
-    set stem [regsub -all {[^A-Za-z0-9]+} [string map {.u_macro {}} [$macro getName]] _]
-    foreach pin {ce_in we_in} {
-      set iterm [$macro findITerm $pin]
-      set gated [add_net eco_${stem}_$pin]
-      add_cell and2_fast eco_${stem}_${pin}_gate [list A [$iterm getNet] B $scan_enable_n Y $gated]
-      move_pin $iterm $gated
-    }
+  set stem [regsub -all {[^A-Za-z0-9]+} [string map {.u_macro {}} [$macro getName]] _]
+  set scan_enable_n [add_net eco_${stem}_scan_en_n]
+  add_cell inv eco_${stem}_scan_en_inv [list A [pin_net $nearest SE] Y $scan_enable_n]
+  foreach pin {ce_in we_in} {
+    set iterm [$macro findITerm $pin]
+    set gated [add_net eco_${stem}_$pin]
+    add_cell and2_fast eco_${stem}_${pin}_gate [list A [$iterm getNet] B $scan_enable_n Y $gated]
+    move_pin $iterm $gated
   }
 }
 puts "eco_patch: [llength $::added] cells added, [llength $::removed] removed"
