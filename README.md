@@ -10,7 +10,7 @@ Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute u
 
 Run 031 repeated runs 026 and 030 stage for stage. Its figures equal theirs, and so does every view it wrote. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` still builds it.
 
-**Release 1.1 is in progress and not yet made.** It is release 1.0's layout with a functional ECO on the top for three places where 1.0 departs from the interface specification: ring reads during a core reset now return the reset values and never counts from before the reset, a BIST start or counter clear caught by either reset is lost as the page states, and every SRAM macro's enables are held inactive in scan shift. The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`), and the ECO is a script on release 1.0's final database (`make eco-patch`) with its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, which includes the same locked limits and a `[frozen]` table. On the patched copy all twelve bench runs pass (runs/032), and on release 1.0's placed top the scripted netlist change passes sign-off's `equiv` against the resynthesized patched RTL, `rtl`, `crossings` and `gatesim`. The ECO has not yet been run on the final database, so no figure in the table below is release 1.1's except the mutant row marked 1.1. `make release-1.1` will build it from an empty build folder. The tile does not change.
+**Release 1.1 is in progress and not yet made, and it is not signed off.** It is release 1.0's layout with a functional ECO on the top for three places where 1.0 departs from the interface specification: ring reads during a core reset now return the reset values and never counts from before the reset, a BIST start or counter clear caught by either reset is lost as the page states, and every SRAM macro's enables are held inactive in scan shift. The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`), and the ECO is a script on release 1.0's final database (`make eco-patch`) with its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, which includes the same locked limits and a `[frozen]` table. On the patched copy all twelve bench runs pass (runs/032). The first ECO on release 1.0's final top (run 033, commit 8095cf4) added 104 cells and removed 9, moved no other cell and routed clean, and a partial sign-off passed `equiv` against the resynthesized patched RTL, `rtl`, `crossings`, `structure`, `placement` and `macros`, with +49.5 ps of setup at SS. It left three misses, listed in `signoff/pending`: 32 SRAM enable gate inputs over the slew limit (0.531 ns at SS), one new scan hand-off 20.4 ps short of hold at FF, and an unmatched entry in the frozen table. Commit 57bdd1b fixes all three in the ECO's scripts and configuration, and has not been run yet. `make release-1.1` builds the release from an empty build folder. The tile does not change. The table below gives release 1.0's figures, except the rows marked 1.1.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -44,6 +44,8 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Latency (`bench_latency_cycles`) | at most 11 | 7 | a92e03f, runs/031 (as run 030) | met |
 | Mutants caught (all modules, control logic), release 1.0 | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 survivors: the status mirror loading before the acknowledge (which during a core reset reads the reset values the page asks for, where release 1.0 kept stale counts) and the profile copy loading every cycle (which the page's 1 us window allows) |
 | Mutants caught (all modules, control logic), release 1.1 patched copy | | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | runs/032 | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
+| Release 1.1 top, partial sign-off of the first ECO | SIGNOFF PASS | logic, placement and frozen placement pass; 32 pins over the slew limit, hold -20.4 ps at FF on one new scan path | 8095cf4, runs/033 | open, fixed in 57bdd1b, not yet run |
+| Release 1.1 scan chains and SRAM enables in shift | every chain flushes, enables at 0 | 18 of 18 chains, 16 of 16 macros held | `make eco-scan-flush`, 8095cf4, runs/033 | met on run 033's layout |
 | Cells, placed | 204,000 planned | 302,780 (8 x 30,049 and 62,388) | a92e03f, runs/031 (as run 030) | above plan, see the specification's Size |
 | SLVT share of cells | at most 35% | 0.3% of 302,780 (tile 0.2%, top 0.7%) | `make checks`, a92e03f, runs/031 | met |
 | Flat timing across the hierarchy | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF | `make checks`, a92e03f, runs/031 | met |
