@@ -535,7 +535,7 @@ Release 1.1 is release 1.0's routed top with a functional ECO, and release 1.0's
 
 No tool computes a functional patch, so ``flow/dibbler_shf/eco_logic.tcl`` makes the netlist change by hand in the database, one step for each change in the RTL patch. It finds the registers by the names that synthesis gave them, adds the new registers under the names that the patched RTL's synthesis gives them, maps the new logic to LVT cells, and removes the gates that the change leaves without loads. Synthesis merged the scan-mode bypass of the reset synchronizers into the logic that they feed, so the patch builds its own copy of the bypass for the core reset and the core's view of the ring reset. Each new register is a scan flop on the clock leaf of a register of its own domain in the same module, and is inserted into the chain right after that register, with a delay cell in front of its scan input, because the flow's hold repair does not run again. The removed register's chain neighbours are joined. The two commit flops follow ``command_accepted_q``, the six release counter flops ``command_armed_q`` and the core reset's ring-side synchronizer ``start_pending_q``, so chain 16 grows from 706 to 713 flops and chain 17 from 141 to 143. Sign-off's ``equiv`` then proves the patched netlist against the resynthesized patched RTL register by register.
 
-``flow/dibbler_shf/eco_patch.tcl`` runs the netlist change on a copy of release 1.0's ``6_final.odb``, places each new cell at the mean of the pins that it connects (nets of more than 20 pins aside) and legalizes it with every other cell locked, so that no cell of release 1.0 moves. It then routes the changed nets again (incremental global route, their wires removed, detailed routing), and routes the nets of a cell again where detailed routing stops on one of its pins without access. The ECO's sign-off configuration holds the result to release 1.0's database in its ``[frozen]`` table.
+``flow/dibbler_shf/eco_patch.tcl`` runs the netlist change on a copy of release 1.0's ``6_final.odb``, places each new cell that drives a macro pin at that pin and every other one at the mean of the pins on its nets of up to 8 pins, takes out the fill cells around those points and legalizes the new cells with every other cell locked, so that no cell of release 1.0 moves. Where legalization fails, it takes out fill within 6 and then 12 um and tries again (run 033). It then routes the changed nets again (incremental global route, their wires removed, detailed routing), and routes the nets of a cell again where detailed routing stops on one of its pins without access. The ECO's sign-off configuration holds the result to release 1.0's database in its ``[frozen]`` table.
 
 Constraints
 -----------
