@@ -28,7 +28,7 @@ The incremental global route and detailed routing took the 154 changed nets (amo
 Sign-off
 --------
 
-Sign-off ran on the patched top with ``--only`` the logic, timing, placement and frozen checks (``signoff/dibbler_shf_eco.toml`` at commit b39b5d5), not the full set: the decks, the power and IR checks, the bench, gatesim and mutants were left to the release run. The frozen table then listed ``FILLER_*`` as well.
+Sign-off ran on the patched top with ``--only`` the logic, timing, placement and frozen checks (``signoff/dibbler_shf_eco.toml`` at commit b39b5d5), not the full set: the decks, the power and IR checks, the bench, gatesim and mutants were left to the release run. The frozen table then listed ``FILLER_*`` as well. The run took 22 minutes on eight jobs and ended ``SIGNOFF FAIL dibbler_shf-eco (not signed off): 15 passed; failed: frozen, slack, electrical, goals``.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,10 @@ Sign-off ran on the patched top with ``--only`` the logic, timing, placement and
      - Result
    * - equiv, rtl, structure, crossings, size
      - pass (equiv 6 of 6 against the resynthesized patched RTL)
-   * - placement, macros, parasitics, corners
-     - pass
+   * - placement, macros, parasitics, corners, routing, clocks, sdc, constrained, exceptions, levels
+     - pass (routing 6 of 6, clocks 16 of 16 with port skew and clock slew)
+   * - goals
+     - error on the two bench figures only, which a run without the bench does not measure; ``cells_moved`` 0
    * - frozen
      - ports, pins, pin order, outline, placement and clock tree unchanged but for the listed cells (9 placement and 11 clock-tree changes allowed). It failed only because ``FILLER_*`` matched no change: the check does not count fill cells.
    * - electrical
@@ -93,6 +95,10 @@ Sign-off ran on the patched top with ``--only`` the logic, timing, placement and
      - 62,388
      - 62,483
      - +95
+   * - cell area of the top
+     - 6,532.1 um2
+     - 6,542.9 um2
+     - +10.8 um2
 
 The select path into tile 7 at FF is 0.3 ps thinner than in release 1.0. Its cause was not traced. The ECO routed ``scan_mode`` again across the die, and ``scan_mode`` reaches every tile, so a change of coupling on its new route is one candidate.
 

@@ -37,4 +37,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 030-signoff,464b053,dibbler_shf,cell ECO at 15 ps of hold with tile 7's clock delayed; every check but the record passes,0.049,0.000,0.008,0,0,6532.1,62388
 031-release,a92e03f,shf_tile,make release from an empty build folder; SIGNOFF PASS with --release,0.101,0.000,0.005,0,0,3094.8,30049
 031-release,a92e03f,dibbler_shf,make release from an empty build folder; SIGNOFF PASS with --release,0.049,0.000,0.008,0,0,6532.1,62388
-033-eco-layout,8095cf4,dibbler_shf-eco,"ECO on release 1.0's final top; partial sign-off: 32 SRAM enable gate inputs over the slew limit, one new scan hand-off misses hold",0.0495,0.000,-0.0204,0,0,,62483
+033-eco-layout,8095cf4,dibbler_shf-eco,"ECO on release 1.0's final top; partial sign-off: 32 SRAM enable gate inputs over the slew limit, one new scan hand-off misses hold",0.0495,0.000,-0.0204,0,0,6542.9,62483
