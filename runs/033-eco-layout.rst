@@ -110,4 +110,4 @@ Own checks
 Cause and fix
 -------------
 
-Both misses come from the ECO's own cells. One inverter of ``scan_en`` for each half of the die drove 16 enable gates, and the two macros of a bank lie in different halves, so each inverter's net ran the length of its SRAM block. Each macro now has its own inverter next to its pins, fed from the nearest scan enable leaf (on the clock-tree database, with estimated wires, the slowest of these nets reads 148 ps of slew). The chain's next element after the six counter flops was ``command_accepted_q``'s scan input, fed straight from the last counter flop. The chain's next element after the new flops now also takes a delay cell. With both fixes the patch adds 121 cells (commit 57bdd1b). The ECO has not been run again with them, so both misses stay open until the next run.
+Both misses come from the ECO's own cells. One inverter of ``scan_en`` for each half of the die drove 16 enable gates, and the two macros of a bank lie in different halves, so each inverter's net ran the length of its SRAM block. Each macro now has its own inverter next to its pins, fed from the nearest scan enable leaf (on the clock-tree database, with estimated wires, the slowest of these nets reads 148 ps of slew). The chain's next element after the six counter flops was ``command_accepted_q``'s scan input, fed straight from the last counter flop. The chain's next element after the new flops now also takes a delay cell. With both fixes the patch adds 121 cells (commit 57bdd1b). Run up to its placement and global route on release 1.0's final database, the fixed ECO legalized all 121 cells with 601 fill cells taken out within 3 um and one row, and on estimated wires the slowest of the new scan enable nets read 174 ps of slew against the limit of 320 ps. The ECO has not been routed or signed off again with the fixes, so both misses stay open until the next run.
