@@ -29,3 +29,14 @@ reason = "release 1.1 is a functional ECO on release 1.0's routed top. The patch
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the patch's own cells: ten flops, their logic, a scan-enable inverter and
+# two enable gates for each of the 16 SRAMs, and the scan hand-off's delay cells
+[[goal]]
+figure = "cells_added"
+max = 121
+
+# status_armed_q, five gates of its logic and three hold buffers left without loads
+[[goal]]
+figure = "cells_removed"
+max = 9
