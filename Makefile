@@ -46,7 +46,7 @@ bench-eco: eco-source
 # Constraints of every level before routing
 early: tile-early top-early
 
-ci: model-test xcheck xcheck-eco bench-top bench-tile bench-eco test-check-floorplan tile-place check-floorplan test-check-floorplan-tile test-check-design early
+ci: model-test test-view-manifest xcheck xcheck-eco bench-top bench-tile bench-eco test-check-floorplan tile-place check-floorplan test-check-floorplan-tile test-check-design early
 	@echo "ci: all steps passed"
 
 # Every level from the sources to GDS, then sign-off and the own checks

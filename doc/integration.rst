@@ -159,11 +159,11 @@ Scan is full, with ASAP7's SDFH flip-flops, in 18 chains on ``scan_in[17:0]`` an
    * - 16
      - ``clk``
      - core flops of the top only, the westernmost ones
-     - 706
+     - 713 (706 in release 1.0)
    * - 17
      - ``ring_clk``
      - ``ring_clk`` flops only
-     - 141
+     - 143 (141 in release 1.0)
 
 The lockup latch in front of each tile chain hangs on the ungated core clock. It holds the last top flop's bit for half a cycle, so that the tile's flops, which are clocked later, do not take it early in shift. Every ``scan_out`` is gated by ``scan_mode`` and is held at 0 while ``scan_mode`` is 0.
 
@@ -636,3 +636,5 @@ Release 1.1 changes three behaviours that release 1.0 did not give as the Dibble
    * - SRAM enables in scan shift
      - follow the shift data, so shift writes the staging banks and switches all 16 macros
      - held inactive while ``scan_en`` is 1
+
+The ECO adds ten scan flops and removes one: chain 16 grows from 706 to 713 flops, so that it now delivers its stream inverted, and chain 17 from 141 to 143. Each new flop is on the chain of its own clock. Take the order and polarity of both chains from release 1.1's final netlist. No port, pin or outline changes, and the tile's views are release 1.0's.

@@ -121,3 +121,13 @@ test-eco-scan-flush: eco-source
 	if [ $$status -eq 0 ] || ! grep -q 'sram: FAIL, 16 of 16 macros' $(SCAN_BUILD)/eco-bad.log; then \
 	  echo "test-eco-scan-flush: FAIL, the check did not fail on all 16 macros, see $(SCAN_BUILD)/eco-bad.log"; exit 1; fi; \
 	echo "test-eco-scan-flush: failed on release 1.0's top as expected"
+
+# The tile's views must stay those of release 1.0. The manifest holds their
+# hashes from two rebuilds of release 1.0's files (runs 033 and 035); the tile's
+# stage inputs are unchanged since release 1.0.
+.PHONY: eco-tile-views test-view-manifest
+eco-tile-views:
+	$(PYTHON) scripts/view_manifest.py check $(TILE_VIEWS) eco/tile_views.sha256
+
+test-view-manifest:
+	PYTHON=$(PYTHON) sh tests/view_manifest_bad.sh
