@@ -93,8 +93,8 @@ signoff-eco-release:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory signoff-step-tile-abstract
 	@$(MAKE) --no-print-directory -j2 signoff-step-tile-final signoff-step-top-place
-	@$(MAKE) --no-print-directory -j4 signoff-step-signoff-tile signoff-step-top-final signoff-step-eco-synth \
-	  $(call signoff_handoff,tile)
+	@$(MAKE) --no-print-directory -j5 signoff-step-signoff-tile signoff-step-top-final signoff-step-eco-synth \
+	  signoff-step-eco-tile-views $(call signoff_handoff,tile)
 	@$(MAKE) --no-print-directory signoff-step-eco-patch
 	@$(MAKE) --no-print-directory -j4 signoff-step-signoff-eco signoff-step-eco-check-layout signoff-step-eco-scan-flush \
 	  $(if $(filter 1,$(SIGNOFF_HANDOFF)),signoff-step-eco-handoff)

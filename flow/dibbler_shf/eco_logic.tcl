@@ -15,6 +15,7 @@ set ::masters {
   xor2 XOR2x1_ASAP7_75t_L
   and2_fast AND2x2_ASAP7_75t_SL
   delay HB2xp67_ASAP7_75t_L
+  delay_long HB4xp67_ASAP7_75t_L
 }
 set ::added {}
 set ::removed {}
@@ -148,7 +149,10 @@ proc output_loads {flop} {
 # next element, takes a delay cell, because the flow's hold repair does not
 # run again after the ECO: a flop's output straight into its neighbour's scan
 # input read about +14 ps of hold on estimated wires, and the last counter
-# flop into command_accepted_q's scan input -20.4 ps at FF in sign-off.
+# flop into command_accepted_q's scan input -20.4 ps at FF in sign-off. That
+# hand-off's capture clock comes about 47 ps after its launch clock, and with
+# an HB2 it read +1.9 ps at FF in sign-off, so it takes an HB4 (about 17 ps
+# more at FF).
 proc chain_after {flop new_flops} {
   lassign [output_loads $flop] chain logic both
   set previous [pin_net $flop QN]
@@ -161,7 +165,7 @@ proc chain_after {flop new_flops} {
   }
   set stem [regsub -all {[^A-Za-z0-9]+} [lindex [split [[lindex $new_flops end] getName] $] 0] _]
   set delayed [add_net eco_${stem}_scan_out]
-  add_cell delay eco_${stem}_scan_out_hold [list A $previous Y $delayed]
+  add_cell delay_long eco_${stem}_scan_out_hold [list A $previous Y $delayed]
   set previous $delayed
   set moved 0
   foreach iterm $chain {

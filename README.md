@@ -86,8 +86,9 @@ The project's own scripts cover what the command does not measure:
 | Utilization (the tile at 51 to 53% after placement), outline ratio, keep-out free of cells and of M1 to M7 shapes, pin edges, macro orientation, channels between tiles, routing layers, scan chains | `scripts/check_floorplan.py` | `make check-floorplan` (placed), `make check-layout` (final) |
 | Scan shift through every chain of the final netlists | `tests/scan/scan_flush.py` | `make scan-flush` |
 | Supplies and macro legality after placement | `flow/scripts/check_design.tcl` | in the flow |
+| The tile's views against the manifest of release 1.0's rebuilt views (release 1.1) | `scripts/view_manifest.py` | `make eco-tile-views` |
 
-`make test-checks`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`. Release run 031 built and read back every view of both levels, equal to runs 026 and 030's views apart from the SPEF files' date line and the GDS files' time stamps, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`), and `make tables` prints the timing by level, mode and corner and the top's power by group from the last sign-off runs. The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
+`make test-checks`, `make test-view-manifest`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`. Release run 031 built and read back every view of both levels, equal to runs 026 and 030's views apart from the SPEF files' date line and the GDS files' time stamps, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`), and `make tables` prints the timing by level, mode and corner and the top's power by group from the last sign-off runs. The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
 
 `make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It synthesizes and places the top while the tile routes, runs the tile's sign-off beside the top's clock tree, routing and ECO, and runs `check-layout` and `scan-flush` beside the top's sign-off, and each step writes its log to `build/signoff-logs`. `make release` refuses a build folder that holds stamps, and runs `make signoff` with `--release` at both levels and with the hand-off views of each level written and read back beside the steps that follow its final layout. Release run 031 ran it at commit a92e03f in a fresh clone with an empty `build/`. It took 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time) on this machine of 15 cores and 47 GB. The tile took 46 minutes to its GDS and views on eight threads, and its sign-off 7 minutes with eight jobs. The top's stages took 4 hours 1 minute on 12 threads: 15 minutes to placement (beside the tile), 7 of clock tree and repair, 6.5 of balance on a global route, 73 of global routing and repair, 52 of detailed routing (about 29 GB), 93 of cell ECO (50 for the first pass, 40 for the shift-mode pass) and 10 of final report and GDS. Its sign-off took 44 minutes with eight jobs and the own checks 11. Run nothing large beside the top's detailed routing or its cell ECO.
 
