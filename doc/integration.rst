@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe the behaviour of release 1.1, which is release 1.0's layout with a functional ECO on the top, and the section Changes in release 1.1 lists what differs at the ports. The timing, power and drop figures are release 1.0's (run 031), because release 1.1 has not yet been made.
+These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe the behaviour of release 1.1, which is release 1.0's layout with a functional ECO on the top, and the section Changes in release 1.1 lists what differs at the ports. The timing, power and drop figures are those of the ECO's sign-off in run 034 (commit e19e8c8), on release 1.0's layout with the ECO, and runs/034 compares them with release 1.0's (run 031). Release 1.1's own run had not ended when they were written.
 
 Operand collector
 -----------------
@@ -262,7 +262,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``make tables`` from the sign-off runs of release run 031 at commit a92e03f, where both levels sign off with ``--release``: the tile's on its final database and the top's on the layout of its cell ECO. Run 031 rebuilt both from an empty build folder, and the table equals the one of run 030 (commit 464b053) line for line. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``scripts/timing_table.py`` from the tile's sign-off of release run 031 (commit a92e03f, with ``--release``) and the top's sign-off of the patched layout in run 034 (commit e19e8c8). Release 1.0's figures for the top are in runs/031 and in the comparison of runs/034. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
 
 .. list-table::
    :header-rows: 1
@@ -306,35 +306,35 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - func
      - SS
-     - +49.1, +19.2 ps
+     - +49.5, +19.2 ps
      - ``cmd_data[5]`` to ``u_cmd_queue.g_entry[5].entry_q[5]/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - TT
-     - +157.6, +18.9 ps
-     - ``opd_credit`` to ``credit_return_q/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
+     - +157.1, +14.0 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
    * - top
      - func
      - FF
-     - +197.5, +7.8 ps
-     - ``opd_credit`` to ``credit_return_q/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
+     - +197.4, +1.9 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
    * - top
      - shift
      - SS
-     - +4627.7, +19.2 ps
+     - +4626.6, +19.2 ps
      - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - TT
-     - +4688.2, +18.9 ps
-     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
+     - +4687.6, +14.0 ps
+     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
    * - top
      - shift
      - FF
-     - +4725.3, +7.8 ps
-     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
+     - +4724.9, +1.9 ps
+     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
 
-The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 ps budget, into the command queue at +49.1 ps. Its worst hold path at FF runs from tile 7's select stage into the tile's select inputs, at +7.8 ps, because tile 7's clock pin now has a delay stage in front of it. Flat timing on both levels' final netlists and extracted wires reads each interface's worst port path through the tiles' own cells. Every interface meets its budget in func mode (run 030):
+The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 ps budget, into the command queue at +49.5 ps. Its worst hold path at TT and FF is the ECO's new scan hand-off from the last counter flop into ``command_accepted_q``'s scan input, at +1.9 ps at FF, whose capture clock comes about 47 ps after its launch clock. Next at FF comes the path from tile 7's select stage into the tile's select inputs, at +7.1 ps (release 1.0: +7.8), which is thin because tile 7's clock pin has a delay stage in front of it. Flat timing on both levels' final netlists and extracted wires reads each interface's worst port path through the tiles' own cells. Every interface meets its budget in func mode (run 034):
 
 .. list-table::
    :header-rows: 1
@@ -350,64 +350,64 @@ The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 p
      - in
      - 400 ps
      - +63.5 ps (``rf0_rvalid``)
-     - +82.7 ps (``rf0_gnt``)
+     - +82.2 ps (``rf0_gnt``)
      - +34.7 ps (``rf0_rdata[647]``)
    * - ``rf0_``
      - out
      - 400 ps
-     - +433.9 ps (``rf0_addr[6]``)
-     - +70.5 ps (``rf0_req``)
+     - +433.4 ps (``rf0_addr[6]``)
+     - +70.6 ps (``rf0_req``)
      - +26.0 ps (``rf0_req``)
    * - ``rf1_``
      - in
      - 400 ps
      - +25.7 ps (``rf1_rdata[724]``)
-     - +118.3 ps (``rf1_gnt``)
+     - +117.7 ps (``rf1_gnt``)
      - +41.7 ps (``rf1_rdata[465]``)
    * - ``rf1_``
      - out
      - 400 ps
-     - +437.0 ps (``rf1_addr[5]``)
+     - +436.5 ps (``rf1_addr[5]``)
      - +74.5 ps (``rf1_req``)
      - +26.4 ps (``rf1_req``)
    * - ``cmd_``
      - in
      - 500 ps
      - +23.3 ps (``cmd_data[5]``)
-     - +60.3 ps (``cmd_data[10]``)
-     - +23.0 ps (``cmd_data[10]``)
+     - +59.8 ps (``cmd_data[10]``)
+     - +22.6 ps (``cmd_data[10]``)
    * - ``cmd_``
      - out
      - 500 ps
-     - +282.7 ps (``cmd_ready``)
-     - +158.5 ps (``cmd_ready``)
-     - +73.3 ps (``cmd_ready``)
+     - +280.5 ps (``cmd_ready``)
+     - +160.4 ps (``cmd_ready``)
+     - +74.9 ps (``cmd_ready``)
    * - ``opd_``
      - in
      - 550 ps
-     - +62.1 ps (``opd_credit``)
-     - +142.4 ps (``opd_credit``)
-     - +79.1 ps (``opd_credit``)
+     - +61.4 ps (``opd_credit``)
+     - +143.3 ps (``opd_credit``)
+     - +79.3 ps (``opd_credit``)
    * - ``opd_``
      - out
      - 550 ps
-     - +140.3 ps (``opd_tag[2]``)
-     - +82.1 ps (``opd_data[266]``)
+     - +140.1 ps (``opd_tag[2]``)
+     - +82.2 ps (``opd_data[266]``)
      - +45.9 ps (``opd_data[393]``)
    * - ``ring_``
      - in
      - 4.5 ns
-     - +4826.2 ps (``ring_in_data[31]``)
-     - +60.6 ps (``ring_in_data[31]``)
-     - +19.5 ps (``ring_in_data[19]``)
+     - +4826.0 ps (``ring_in_data[31]``)
+     - +60.9 ps (``ring_in_data[31]``)
+     - +19.6 ps (``ring_in_data[19]``)
    * - ``ring_``
      - out
      - 4.5 ns
-     - +5280.6 ps (``ring_out_data[14]``)
-     - +84.1 ps (``ring_out_data[21]``)
-     - +38.5 ps (``ring_out_data[21]``)
+     - +5281.0 ps (``ring_out_data[14]``)
+     - +83.8 ps (``ring_out_data[21]``)
+     - +38.4 ps (``ring_out_data[20]``)
 
-The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF over every path, the last inside tile 7 on a scan path. Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and its output paths higher. The port budgets count from the register nearest the mean clock arrival of the registers on ``clk`` (the SDC's ``at_mean_arrival``). Sign-off's run on the top sees only the top's own registers, and flat timing sees the tiles' registers too, which are clocked later through the tiles' trees. On run 030's files, ``make check-flat-timing`` (commit dc2d2ee, which prints these means) put the mean at SS at 599.8 ps over the top's 4,782 registers and 637.3 ps over the tiles' 7,184, so 622.3 ps over all of them: flat timing counts the ports' budgets from a point 22.5 ps later than sign-off does. At FF the two means lie 2.1 ps apart. The per-interface table above is therefore about 22.5 ps pessimistic on inputs and as much optimistic on outputs at SS against sign-off's reference; every output budget keeps over 140 ps of setup and 26 ps of hold at FF. The top's port registers lie within 37.5 ps of their mean at SS, and the tile copies' port registers within 40.4 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
+The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +2.2 ps at FF over every path, the last on the ECO's new scan hand-off (release 1.0: +3.3 ps, inside tile 7 on a scan path). Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and its output paths higher. The port budgets count from the register nearest the mean clock arrival of the registers on ``clk`` (the SDC's ``at_mean_arrival``). Sign-off's run on the top sees only the top's own registers, and flat timing sees the tiles' registers too, which are clocked later through the tiles' trees. On run 030's files, ``make check-flat-timing`` (commit dc2d2ee, which prints these means) put the mean at SS at 599.8 ps over the top's 4,782 registers and 637.3 ps over the tiles' 7,184, so 622.3 ps over all of them: flat timing counts the ports' budgets from a point 22.5 ps later than sign-off does. At FF the two means lie 2.1 ps apart. The per-interface table above is therefore about 22.5 ps pessimistic on inputs and as much optimistic on outputs at SS against sign-off's reference; every output budget keeps over 140 ps of setup and 26 ps of hold at FF. The top's port registers lie within 37.6 ps of their mean at SS, and the tile copies' port registers within 40.3 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
 
 Power and static drop at peak load
 ----------------------------------
@@ -431,11 +431,11 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - 3.9 mW
      - clock buffers, clock gates and the SRAM and tile clock buffers of the top
    * - other top logic
-     - 22.1 mW
+     - 22.0 mW
      - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
-     - 165.3 mW
-     - sign-off's total, 165.34 mW (runs 030 and 031)
+     - 165.2 mW
+     - sign-off's total, 165.19 mW (run 034; release 1.0 165.34 mW)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -460,21 +460,21 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - ``clkbuf_regs_0_clk`` at (27.54, 4.86) um of the tile
    * - top, VDD
      - 1.9%
-     - 0.93% (6.48 mV)
-     - 1.16%
+     - 0.92% (6.46 mV)
+     - 1.15%
      - ``clkbuf_leaf_31_u_rf_capture.port1_clk`` at (490.0, 4.1) um, at the south edge by the east corner
    * - top, VSS
      - 1.9%
-     - 0.77% (5.42 mV)
+     - 0.77% (5.41 mV)
      - 0.97%
      - ``clkbuf_1_0_1_clk_regs`` at (159.6, 68.6) um, in the west SRAM block
    * - both levels, worst rail
      - 2.4%
-     - 1.07% (VDD)
-     - 1.34%, against the limit of 3%
+     - 1.06% (VDD)
+     - 1.33%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in runs 026 to 031, and the top's from the sign-off of run 030, repeated by release run 031 (165.34 mW in all), which read the same drop as runs 026 and 028 (0.93%, 6.48 mV on VDD, and 0.77%, 5.42 mV on VSS). The power by group above is written by ``make tables`` from run 030's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 to 031. The top's are from the ECO's sign-off in run 034 (165.19 mW, 0.92% and 6.46 mV on VDD, 0.77% and 5.41 mV on VSS); release 1.0's runs 030 and 031 read 165.34 mW, 0.93% and 0.77%. The power by group above is written by ``scripts/power_groups.py`` from run 034's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map, drawn from release 1.0's sign-off in run 030 and not drawn again for the ECO (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%
