@@ -14,7 +14,7 @@ Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes
 
 The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`): it adds 121 cells (ten scan flops among them, on the chains) and removes 9, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits and a `[frozen]` table against release 1.0's final database. The tile does not change: its views equal the manifest `eco/tile_views.sha256`.
 
-On the patched copy all twelve bench runs pass (runs/032). Run 034 ran the ECO of commit e19e8c8 on release 1.0's final top, and every sign-off check passed. The only failures were the three pending rows of run 033's misses, which no longer matched anything and were then removed. It also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold at FF is thinner, on one new scan hand-off: +1.9 ps at the top and +2.2 ps in flat timing (1.0: +7.8 and +3.3). Commit 0890744 gives that hand-off a slower delay cell, and has been placed but not yet routed. `make release-1.1` builds the release from an empty build folder. Its run (035) was started at commit e19e8c8 and moved to commit e01a095 before its ECO stage, and it has not ended yet. The table gives release 1.1's figures from run 034 where a row says 1.1, and release 1.0's elsewhere.
+On the patched copy all twelve bench runs pass (runs/032). Run 034 ran the ECO of commit e19e8c8 on release 1.0's final top, and every sign-off check passed. The only failures were the three pending rows of run 033's misses, which no longer matched anything and were then removed. It also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold at FF is thinner, on one new scan hand-off: +1.9 ps at the top and +2.2 ps in flat timing (1.0: +7.8 and +3.3). Commit 0890744 gives that hand-off a slower delay cell, and has been placed but not yet routed. `make release-1.1` builds the release from an empty build folder. Its first run (035) was stopped in the top's detailed routing, because it could not end in the time left for it. On its way the tile signed off with `--release` again and its views matched release 1.0's rebuilt views. A release run needs about 6 hours 40 minutes with nothing beside it. The table gives release 1.1's figures from run 034 where a row says 1.1, and release 1.0's elsewhere.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -28,7 +28,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1 | a286295, runs/026 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
 | Top sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
-| Top sign-off, release 1.1 | SIGNOFF PASS | every check passes; the verdict was FAIL only on the three pending rows that the run left without a failing item, since removed | e19e8c8, runs/034 | release run 035 not yet ended |
+| Top sign-off, release 1.1 | SIGNOFF PASS | every check passes; the verdict was FAIL only on the three pending rows that the run left without a failing item, since removed | e19e8c8, runs/034 | open until a release run; run 035 stopped before the ECO |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack | a92e03f, runs/031 (as run 022) | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | a92e03f, runs/031 (as run 022) | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | a92e03f, runs/031 (as run 022) | met |
