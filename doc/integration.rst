@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe the behaviour of release 1.1, which is release 1.0's layout with a functional ECO on the top, and the section Changes in release 1.1 lists what differs at the ports. The timing, power and drop figures are those of the ECO's sign-off in run 034 (commit e19e8c8), on release 1.0's layout with the ECO, and runs/034 compares them with release 1.0's (run 031). Release 1.1's own run had not ended when they were written.
+These notes are for the compute unit's integrator. The port behaviour is in the Dibbler-SHF interface, and the structure in the Dibbler-SHF specification. They describe the behaviour of release 1.1, which is release 1.0's layout with a functional ECO on the top, and the section Changes in release 1.1 lists what differs at the ports. The timing, power and drop figures are those of the ECO's sign-off in run 036 (commit 059040c), on release 1.0's layout with the ECO, and runs/036 compares them with release 1.0's (run 031). Release 1.1's own run from an empty build folder has not yet been made.
 
 Operand collector
 -----------------
@@ -262,7 +262,7 @@ A whole V8 array holds 306 cuts (17 by 18) and a whole V7 array 182 (26 by 7). A
 Timing at peak load
 -------------------
 
-Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``scripts/timing_table.py`` from the tile's sign-off of release run 031 (commit a92e03f, with ``--release``) and the top's sign-off of the patched layout in run 034 (commit e19e8c8). Release 1.0's figures for the top are in runs/031 and in the comparison of runs/034. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
+Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, on extracted wires with 5% OCV and the specification's clock uncertainty (30 ps setup, 8 ps hold). The top is timed with the tile's timing views, so its slack leaves out paths inside the tiles, and flat timing across both levels (``make checks``) covers those. The table is written by ``scripts/timing_table.py`` from the tile's sign-off of release run 031 (commit a92e03f, with ``--release``) and the top's sign-off of the patched layout in run 036 (commit 059040c). Release 1.0's figures for the top are in runs/031 and in the comparison of runs/036. In shift the clock period is 10 ns, so setup has several nanoseconds to spare.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +311,13 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - func
      - TT
-     - +157.1, +14.0 ps
-     - ``opd_credit`` to ``credit_return_q/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
+     - +156.5, +18.9 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - func
      - FF
-     - +197.4, +1.9 ps
-     - ``opd_credit`` to ``credit_return_q/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
+     - +199.1, +7.1 ps
+     - ``opd_credit`` to ``credit_return_q/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
    * - top
      - shift
      - SS
@@ -326,15 +326,15 @@ Each level is timed by sign-off in both modes at the slow (SS, 0.63 V, 100 C), t
    * - top
      - shift
      - TT
-     - +4687.6, +14.0 ps
-     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
+     - +4687.6, +18.9 ps
+     - ``u_operand_out.upper_q[104]`` to ``scan_lockup_10/D``; ``u_convert.high_q[180]`` to ``u_operand_out.lower_q[246]/SI``
    * - top
      - shift
      - FF
-     - +4724.9, +1.9 ps
-     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``u_config.release_count_q[5]`` to ``u_config.command_accepted_q/SI``
+     - +4724.9, +7.1 ps
+     - ``u_operand_out.lower_q[315]`` to ``scan_lockup_8/D``; ``g_tile[7].u_select_stage/u_table.select[371]`` to ``g_tile[7].u_tile/stage_select[6]``
 
-The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 ps budget, into the command queue at +49.5 ps. Its worst hold path at TT and FF is the ECO's new scan hand-off from the last counter flop into ``command_accepted_q``'s scan input, at +1.9 ps at FF, whose capture clock comes about 47 ps after its launch clock. Next at FF comes the path from tile 7's select stage into the tile's select inputs, at +7.1 ps (release 1.0: +7.8), which is thin because tile 7's clock pin has a delay stage in front of it. Flat timing on both levels' final netlists and extracted wires reads each interface's worst port path through the tiles' own cells. Every interface meets its budget in func mode (run 034):
+The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 ps budget, into the command queue at +49.5 ps. Its worst hold path at FF runs from tile 7's select stage into the tile's select inputs, at +7.1 ps, which is thin because tile 7's clock pin has a delay stage in front of it. Release 1.0 read +7.8 ps there; the ECO's detailed routing rerouted a clock net of tile 7's select stage and made its launch clock 0.7 ps earlier (runs/034). Flat timing on both levels' final netlists and extracted wires reads each interface's worst port path through the tiles' own cells. Every interface meets its budget in func mode (run 036):
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +397,9 @@ The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 p
    * - ``ring_``
      - in
      - 4.5 ns
-     - +4826.0 ps (``ring_in_data[31]``)
+     - +4825.8 ps (``ring_in_data[31]``)
      - +60.9 ps (``ring_in_data[31]``)
-     - +19.6 ps (``ring_in_data[19]``)
+     - +19.7 ps (``ring_in_data[19]``)
    * - ``ring_``
      - out
      - 4.5 ns
@@ -407,7 +407,7 @@ The top's worst setup path at SS is a port path: ``cmd_data[5]``, with its 500 p
      - +83.8 ps (``ring_out_data[21]``)
      - +38.4 ps (``ring_out_data[20]``)
 
-The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +2.2 ps at FF over every path, the last on the ECO's new scan hand-off (release 1.0: +3.3 ps, inside tile 7 on a scan path). Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and its output paths higher. The port budgets count from the register nearest the mean clock arrival of the registers on ``clk`` (the SDC's ``at_mean_arrival``). Sign-off's run on the top sees only the top's own registers, and flat timing sees the tiles' registers too, which are clocked later through the tiles' trees. On run 030's files, ``make check-flat-timing`` (commit dc2d2ee, which prints these means) put the mean at SS at 599.8 ps over the top's 4,782 registers and 637.3 ps over the tiles' 7,184, so 622.3 ps over all of them: flat timing counts the ports' budgets from a point 22.5 ps later than sign-off does. At FF the two means lie 2.1 ps apart. The per-interface table above is therefore about 22.5 ps pessimistic on inputs and as much optimistic on outputs at SS against sign-off's reference; every output budget keeps over 140 ps of setup and 26 ps of hold at FF. The top's port registers lie within 37.6 ps of their mean at SS, and the tile copies' port registers within 40.3 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
+The same flat timing gives setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF over every path, the last inside tile 7 on a scan path, as in release 1.0. Flat timing reads the top's input paths lower than sign-off does (``rf1_rdata[724]`` at +25.7 ps, where sign-off reads +51.5 ps), and its output paths higher. The port budgets count from the register nearest the mean clock arrival of the registers on ``clk`` (the SDC's ``at_mean_arrival``). Sign-off's run on the top sees only the top's own registers, and flat timing sees the tiles' registers too, which are clocked later through the tiles' trees. On run 030's files, ``make check-flat-timing`` (commit dc2d2ee, which prints these means) put the mean at SS at 599.8 ps over the top's 4,782 registers and 637.3 ps over the tiles' 7,184, so 622.3 ps over all of them: flat timing counts the ports' budgets from a point 22.5 ps later than sign-off does. At FF the two means lie 2.1 ps apart. The per-interface table above is therefore about 22.5 ps pessimistic on inputs and as much optimistic on outputs at SS against sign-off's reference; every output budget keeps over 140 ps of setup and 26 ps of hold at FF. The top's port registers lie within 37.6 ps of their mean at SS, and the tile copies' port registers within 40.3 ps of the mean of all copies, against 50 ps. Tile 7, at the east end of the row, has a delay stage in front of its clock pin, put there by the top's cell ECO, so that it is clocked with the other tiles.
 
 Power and static drop at peak load
 ----------------------------------
@@ -435,7 +435,7 @@ The peak load is the testbench's workload (``test=workload``, 5,344 ns): back-to
      - every other top cell, the hold buffers of the clock tree's and the global route's repair among them
    * - block
      - 165.2 mW
-     - sign-off's total, 165.19 mW (run 034; release 1.0 165.34 mW)
+     - sign-off's total, 165.19 mW (run 036; release 1.0 165.34 mW)
 
 Static drop adds across the levels, because the tile is fed at its M6 pins, which sit on the top's grid. The specification's limit is 3% at 1.25 times peak power, which is 2.4% at the workload's own power. Static drop is linear in current, so the figures at 1.25 times follow from those at the workload:
 
@@ -474,7 +474,7 @@ Static drop adds across the levels, because the tile is fed at its M6 pins, whic
      - 1.33%, against the limit of 3%
      -
 
-The tile's figures are from run 022, repeated in runs 026 to 031. The top's are from the ECO's sign-off in run 034 (165.19 mW, 0.92% and 6.46 mV on VDD, 0.77% and 5.41 mV on VSS); release 1.0's runs 030 and 031 read 165.34 mW, 0.93% and 0.77%. The power by group above is written by ``scripts/power_groups.py`` from run 034's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map, drawn from release 1.0's sign-off in run 030 and not drawn again for the ECO (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
+The tile's figures are from run 022, repeated in runs 026 to 031. The top's are from the ECO's sign-off in run 036 (165.19 mW, 0.92% and 6.46 mV on VDD, 0.77% and 5.41 mV on VSS); release 1.0's runs 030 and 031 read 165.34 mW, 0.93% and 0.77%. The power by group above is written by ``scripts/power_groups.py`` from run 036's sign-off, with each macro's Liberty power and the 3.17 mW that the sign-off configuration adds to it, and the tile's power from its own sign-off. The clock group is found by instance name (the tree's buffers, dummy loads and delay buffers, the SRAM and tile clock buffers and the ECO's clock buffers) and by the ICG cells. The top's drop map, drawn from release 1.0's sign-off in run 030 and not drawn again for the ECO (``make drop-map``, VDD left and VSS right, blue for no drop and red for the worst) shows the SRAM blocks and the south band below them as the hot areas, with the north band of the converter next. The tiles are blank in it, because their own drop is analysed in the tile and added above.
 
 .. image:: ../runs/top_drop.png
    :width: 100%

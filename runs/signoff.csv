@@ -16,15 +16,15 @@ dibbler_shf,timed_endpoints,37541
 dibbler_shf,wire_length_um,1.16346e+06
 dibbler_shf-eco,bench_cycles_per_fragment,4
 dibbler_shf-eco,bench_latency_cycles,7
-dibbler_shf-eco,cell_area_um2,6543.97
+dibbler_shf-eco,cell_area_um2,6544.06
 dibbler_shf-eco,core_area_um2,162031
 dibbler_shf-eco,die_area_um2,163840
 dibbler_shf-eco,excepted_endpoints,360
 dibbler_shf-eco,exceptions,14
-dibbler_shf-eco,hold_slack_ns,0.001915
+dibbler_shf-eco,hold_slack_ns,0.007144
 dibbler_shf-eco,max_delays_ns,11
 dibbler_shf-eco,period_ns,1
-dibbler_shf-eco,power_mw,165.194
+dibbler_shf-eco,power_mw,165.193
 dibbler_shf-eco,setup_slack_ns,0.049512
 dibbler_shf-eco,synth_cells,32600
 dibbler_shf-eco,timed_endpoints,37546

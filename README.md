@@ -14,7 +14,7 @@ Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes
 
 The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`): it adds 121 cells (ten scan flops among them, on the chains) and removes 9, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits and a `[frozen]` table against release 1.0's final database. The tile does not change: its views equal the manifest `eco/tile_views.sha256`.
 
-On the patched copy all twelve bench runs pass (runs/032). Run 034 ran the ECO of commit e19e8c8 on release 1.0's final top, and every sign-off check passed. The only failures were the three pending rows of run 033's misses, which no longer matched anything and were then removed. It also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold at FF is thinner, on one new scan hand-off: +1.9 ps at the top and +2.2 ps in flat timing (1.0: +7.8 and +3.3). Commit 0890744 gives that hand-off a slower delay cell, and has been placed but not yet routed. `make release-1.1` builds the release from an empty build folder. Its first run (035) was stopped in the top's detailed routing, because it could not end in the time left for it. On its way the tile signed off with `--release` again and its views matched release 1.0's rebuilt views. A release run needs about 6 hours 40 minutes with nothing beside it. The table gives release 1.1's figures from run 034 where a row says 1.1, and release 1.0's elsewhere.
+On the patched copy all twelve bench runs pass (runs/032). Run 036 ran the ECO of commit 059040c on release 1.0's final top, and sign-off gave SIGNOFF PASS (without `--release`, which only a release run gives). The run also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold is +19.2 ps at SS and +18.9 ps at TT, as in 1.0, and +7.1 ps at FF (1.0: +7.8). The FF figure is on the same path into tile 7, whose launch clock came 0.7 ps earlier after the ECO's router moved one of its clock wires (runs/034). Flat timing reads +3.3 ps of hold at FF, as in 1.0. Run 034, with an HB2 on the new scan hand-offs, had read +1.9 ps at FF on one of them. `make release-1.1` builds the release from an empty build folder. Its first run (035) was stopped in the top's detailed routing, because it could not end in the time left for it. On its way the tile signed off with `--release` again and its views matched release 1.0's rebuilt views. A release run needs about 6 hours 40 minutes with nothing beside it. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -28,34 +28,34 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1 | a286295, runs/026 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
 | Top sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
-| Top sign-off, release 1.1 | SIGNOFF PASS | every check passes; the verdict was FAIL only on the three pending rows that the run left without a failing item, since removed | e19e8c8, runs/034 | open until a release run; run 035 stopped before the ECO |
+| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS without `--release`, on the ECO in a build folder of earlier runs | 059040c, runs/036 | met; release run from an empty build folder not yet made (run 035 stopped before the ECO) |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack | a92e03f, runs/031 (as run 022) | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | a92e03f, runs/031 (as run 022) | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | a92e03f, runs/031 (as run 022) | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passes | a92e03f, runs/031 (as run 022) | met |
-| Core clock, top, func, 1.1 | 1.0 GHz | +49.5 ps at SS (1.0: +49.1) | e19e8c8, runs/034 | met |
-| Shift mode, top, 1.1 | 100 MHz | setup met at every corner (+4626.6 ps at SS) | e19e8c8, runs/034 | met |
-| Hold, top, both modes, 1.1 | not negative | +19.2 ps (SS), +14.0 ps (TT), +1.9 ps (FF), both modes, on one new scan hand-off (1.0: +19.2, +18.9, +7.8) | e19e8c8, runs/034 | met; slower hand-off cell in 0890744, not yet routed |
-| Top slew, 1.1 | 0.32 ns | 0 pins over (0.3192 ns at SS) | e19e8c8, runs/034 | met |
-| Top port buffers, 1.1 | every port | every port | e19e8c8, runs/034 | met |
-| Top port skew, clock slew, 1.1 | 50 ps, 60 ps | 38.2 ps (SS), 42.3 ps at TT (1.0: 38.1, 33.6) | e19e8c8, runs/034 | met |
-| Top equivalence, 1.1 | every point | every point against the resynthesized patched RTL (`equiv`) and the patched RTL (`rtl`) | e19e8c8, runs/034 | met |
-| Top DRC, LVS, routing, 1.1 | clean | 0 markers outside the stock rules, LVS passes, 0 router markers | e19e8c8, runs/034 | met |
-| Frozen layout, 1.1 | ports, pins, pin order, outline, placement and clock tree kept; cells moved 0 | 0 changes beyond the listed cells; 121 added, 9 removed, 0 moved | e19e8c8, runs/034 | met |
+| Core clock, top, func, 1.1 | 1.0 GHz | +49.5 ps at SS (1.0: +49.1) | 059040c, runs/036 | met |
+| Shift mode, top, 1.1 | 100 MHz | setup met at every corner (+4626.6 ps at SS) | 059040c, runs/036 | met |
+| Hold, top, both modes, 1.1 | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.1 ps (FF), both modes (1.0: +19.2, +18.9, +7.8) | 059040c, runs/036 | met; FF 0.7 ps thinner than 1.0, cause in runs/034 |
+| Top slew, 1.1 | 0.32 ns | 0 pins over (0.3192 ns at SS) | 059040c, runs/036 | met |
+| Top port buffers, 1.1 | every port | every port | 059040c, runs/036 | met |
+| Top port skew, clock slew, 1.1 | 50 ps, 60 ps | 38.1 ps (SS), 39.9 ps at TT (1.0: 38.1, 33.6) | 059040c, runs/036 | met |
+| Top equivalence, 1.1 | every point | every point against the resynthesized patched RTL (`equiv`) and the patched RTL (`rtl`) | 059040c, runs/036 | met |
+| Top DRC, LVS, routing, 1.1 | clean | 0 markers outside the stock rules, LVS passes, 0 router markers | 059040c, runs/036 | met |
+| Frozen layout, 1.1 | ports, pins, pin order, outline, placement and clock tree kept; cells moved 0 | 0 changes beyond the listed cells; 121 added, 9 removed, 0 moved | 059040c, runs/036 | met |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS) | a92e03f, runs/031 (as run 022) | met |
-| Static IR drop, top from the 60 bumps, at the workload, 1.1 | 1.9% | 0.92% (6.46 mV, VDD) | e19e8c8, runs/034 | met |
-| Static IR drop, both levels, at 1.25 times peak power, 1.1 | 3% | 1.33% | e19e8c8, runs/034 | met, estimate |
-| Power at the workload (TT), 1.1 | | tile 5.35 mW, block 165.2 mW (1.0: 165.3) | e19e8c8, runs/034 | estimate |
-| Throughput (`bench_cycles_per_fragment`), 1.1 | at most 4.0 | 4.0 | e19e8c8, runs/034 | met |
-| Latency (`bench_latency_cycles`), 1.1 | at most 11 | 7 | e19e8c8, runs/034 | met |
+| Static IR drop, top from the 60 bumps, at the workload, 1.1 | 1.9% | 0.92% (6.46 mV, VDD) | 059040c, runs/036 | met |
+| Static IR drop, both levels, at 1.25 times peak power, 1.1 | 3% | 1.33% | 059040c, runs/036 | met, estimate |
+| Power at the workload (TT), 1.1 | | tile 5.35 mW, block 165.2 mW (1.0: 165.3) | 059040c, runs/036 | estimate |
+| Throughput (`bench_cycles_per_fragment`), 1.1 | at most 4.0 | 4.0 | 059040c, runs/036 | met |
+| Latency (`bench_latency_cycles`), 1.1 | at most 11 | 7 | 059040c, runs/036 | met |
 | Mutants caught (all modules, control logic), release 1.0 | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 survivors: the status mirror loading before the acknowledge (which during a core reset reads the reset values the page asks for, where release 1.0 kept stale counts) and the profile copy loading every cycle (which the page's 1 us window allows) |
-| Mutants caught (all modules, control logic), release 1.1 patched copy | | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | runs/032, e19e8c8 runs/034 | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
-| Cells, placed, 1.1 | 204,000 planned | 302,892 (8 x 30,049 and 62,500) | e19e8c8, runs/034 | above plan, see the specification's Size |
-| SLVT share of cells, 1.1 | at most 35% | 0.3% of 302,892 (tile 0.2%, top 0.8%) | `make eco-checks`, runs/034 | met |
-| Flat timing across the hierarchy, 1.1 | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +2.2 ps at FF (1.0: +3.3), the FF figure on the new hand-off | `make eco-checks`, runs/034 | met |
-| Port registers from their mean, flat (`port_clock`), 1.1 | 50 ps | top 37.6 ps, tile copies 40.3 ps at SS | `make eco-checks`, runs/034 | met |
+| Mutants caught (all modules, control logic), release 1.1 patched copy | | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | runs/032, 059040c runs/036 | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
+| Cells, placed, 1.1 | 204,000 planned | 302,892 (8 x 30,049 and 62,500) | 059040c, runs/036 | above plan, see the specification's Size |
+| SLVT share of cells, 1.1 | at most 35% | 0.3% of 302,892 (tile 0.2%, top 0.8%) | `make eco-checks`, runs/036 | met |
+| Flat timing across the hierarchy, 1.1 | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, as in 1.0 | `make eco-checks`, runs/036 | met |
+| Port registers from their mean, flat (`port_clock`), 1.1 | 50 ps | top 37.6 ps, tile copies 40.3 ps at SS | `make eco-checks`, runs/036 | met |
 | Channels between tiles | at most 12 um | at most 4.32 um | `make check-floorplan-top` | met |
-| Scan chains and SRAM enables in shift, 1.1 | every chain flushes, enables at 0 | 18 of 18 top chains (713 and 143 flops on chains 16 and 17), 2 of 2 tile chains, 16 of 16 macros held | `make eco-scan-flush`, runs/034 | met |
+| Scan chains and SRAM enables in shift, 1.1 | every chain flushes, enables at 0 | 18 of 18 top chains (713 and 143 flops on chains 16 and 17), 2 of 2 tile chains, 16 of 16 macros held | `make eco-scan-flush`, runs/036 | met |
 
 ## Layout of the repository
 
@@ -96,7 +96,7 @@ The project's own scripts cover what the command does not measure:
 
 `make signoff` rebuilds both levels from the sources to GDS and runs the command and these scripts, going on after a failing step and failing at the end. It synthesizes and places the top while the tile routes, runs the tile's sign-off beside the top's clock tree, routing and ECO, and runs `check-layout` and `scan-flush` beside the top's sign-off, and each step writes its log to `build/signoff-logs`. `make release` refuses a build folder that holds stamps, and runs `make signoff` with `--release` at both levels and with the hand-off views of each level written and read back beside the steps that follow its final layout. Release run 031 ran it at commit a92e03f in a fresh clone with an empty `build/`. It took 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time) on this machine of 15 cores and 47 GB. The tile took 46 minutes to its GDS and views on eight threads, and its sign-off 7 minutes with eight jobs. The top's stages took 4 hours 1 minute on 12 threads: 15 minutes to placement (beside the tile), 7 of clock tree and repair, 6.5 of balance on a global route, 73 of global routing and repair, 52 of detailed routing (about 29 GB), 93 of cell ECO (50 for the first pass, 40 for the shift-mode pass) and 10 of final report and GDS. Its sign-off took 44 minutes with eight jobs and the own checks 11. Run nothing large beside the top's detailed routing or its cell ECO.
 
-Release 1.1 has targets of its own in `flow/eco.mk`. `make eco-patch` synthesizes the patched copy (`eco-synth`) and runs the ECO on release 1.0's final top, whose stages it builds first if they are missing. `make signoff-eco` signs off the result with `signoff/dibbler_shf_eco.toml`. `make eco-check-layout`, `make eco-scan-flush` (which also requires every SRAM enable at 0 in shift), `make eco-checks` and `make eco-handoff` run the own checks and the hand-off views on it, and `make eco-tile-views` compares the tile's views with `eco/tile_views.sha256`. `make release-1.1` refuses a build folder that holds stamps, then builds release 1.0's layout without its top's sign-off and runs all of these with `--release` on the tile and the patched top. `make test-eco-scan-flush` shows the patched scan flush failing on release 1.0's top. Run 034 took 1 hour 18 minutes for the ECO stage (32.2 GB) and 1 hour 4 minutes for its sign-off (20.2 GB), with a release run beside both.
+Release 1.1 has targets of its own in `flow/eco.mk`. `make eco-patch` synthesizes the patched copy (`eco-synth`) and runs the ECO on release 1.0's final top, whose stages it builds first if they are missing. `make signoff-eco` signs off the result with `signoff/dibbler_shf_eco.toml`. `make eco-check-layout`, `make eco-scan-flush` (which also requires every SRAM enable at 0 in shift), `make eco-checks` and `make eco-handoff` run the own checks and the hand-off views on it, and `make eco-tile-views` compares the tile's views with `eco/tile_views.sha256`. `make release-1.1` refuses a build folder that holds stamps, then builds release 1.0's layout without its top's sign-off and runs all of these with `--release` on the tile and the patched top. `make test-eco-scan-flush` shows the patched scan flush failing on release 1.0's top. Run 036 took 1 hour 2 minutes for the ECO stage (32.7 GB) and 1 hour 2 minutes for its sign-off, with nothing else running.
 
 ## Testing
 
