@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.1 is being made; release 1.0 (commit a92e03f) is the last release made.**
+**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 signs off on a development build (run 036) but its release run from an empty build folder has not been made.**
 
 Release 1.0: `make release` ran at commit a92e03f in a fresh clone whose `build/` was an empty folder (run 031). It rebuilt both levels from the sources to GDS in 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time), and `signoff run --release` gave SIGNOFF PASS on `shf_tile` and on `dibbler_shf`. In the same run every own check passed and the hand-off views of both levels were written and read back. The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` still builds it.
 
@@ -12,7 +12,7 @@ Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes
 - a BIST start or counter clear caught by either reset is lost, as the page states;
 - every SRAM macro's enables are held inactive in scan shift.
 
-The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`): it adds 121 cells (ten scan flops among them, on the chains) and removes 9, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits and a `[frozen]` table against release 1.0's final database. The tile does not change: its views equal the manifest `eco/tile_views.sha256`.
+The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`): it adds 121 cells (ten scan flops among them, on the chains) and removes 9, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits and a `[frozen]` table against release 1.0's final database. The tile does not change: its views equal the manifest `eco/tile_views.sha256` (runs 035 and 036).
 
 On the patched copy all twelve bench runs pass (runs/032). Run 036 ran the ECO of commit 059040c on release 1.0's final top, and sign-off gave SIGNOFF PASS (without `--release`, which only a release run gives). The run also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold is +19.2 ps at SS and +18.9 ps at TT, as in 1.0, and +7.1 ps at FF (1.0: +7.8). The FF figure is on the same path into tile 7, whose launch clock came 0.7 ps earlier after the ECO's router moved one of its clock wires (runs/034). Flat timing reads +3.3 ps of hold at FF, as in 1.0. Run 034, with an HB2 on the new scan hand-offs, had read +1.9 ps at FF on one of them. `make release-1.1` builds the release from an empty build folder. Its first run (035) was stopped in the top's detailed routing, because it could not end in the time left for it. On its way the tile signed off with `--release` again and its views matched release 1.0's rebuilt views. A release run needs about 6 hours 40 minutes with nothing beside it. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
 
