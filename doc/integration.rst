@@ -30,7 +30,7 @@ The collector's queue and credit return must be reset with ``rst_n`` and be empt
 Register-file read ports
 ------------------------
 
-The register file must return ``rfN_rvalid`` and the data exactly two cycles after each grant, and the grant must arrive within 400 ps of the clock edge. Port 0 always reads even registers and port 1 odd ones. The ``rdata`` bits of each port reach the south edge in four 256-bit fields, so the register file's wiring should match this order from west to east:
+The register file must return ``rfN_rvalid`` and the data exactly two cycles after each grant, and the grant must arrive within 400 ps of the clock edge. For group g of a command, port 0 reads register ``base + 2g`` and port 1 register ``base + 2g + 1``, so with an odd ``base`` port 0 reads odd register numbers. The ``rdata`` bits of each port reach the south edge in four 256-bit fields, so the register file's wiring should match this order from west to east:
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Both clocks enter on the west edge, together with the resets, the ring and the s
      - 100 MHz
      - the ring node, the format profiles, the mirrors of the BIST status and wait counters, scan chain 17
 
-``ring_clk`` is asynchronous to ``clk``. Profile writes, BIST starts and counter clears cross to the core, and the status and counters return, under request and acknowledge handshakes through two-flop synchronizers. The block's constraints bound each crossing to one core period without a hold check. The handshake from the ring relies on the core answering a request within four ``clk`` cycles, well inside one ``ring_clk`` cycle, so ``clk`` must run several times faster than ``ring_clk`` in functional operation, as it does at 1.0 GHz against 100 MHz.
+``ring_clk`` is asynchronous to ``clk``. Profile writes, BIST starts and counter clears cross to the core, and the status and counters return, under request and acknowledge handshakes through two-flop synchronizers. The block's constraints bound each crossing to one core period without a hold check. The handshake from the ring relies on the core answering a request within four ``clk`` cycles, well inside one ``ring_clk`` cycle, so ``clk`` must run several times faster than ``ring_clk`` in functional operation, as it does at 1.0 GHz against 100 MHz. Every figure in these notes in microseconds or in ``ring_clk`` cycles holds with ``clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz.
 
 Resets
 ------

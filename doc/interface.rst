@@ -1,7 +1,7 @@
 Dibbler-SHF interface
 =====================
 
-Dibbler-SHF takes a command that names eight consecutive accumulator registers, reads them over two register-file read ports, rewrites the 16x16 FP32 fragment that they hold as BF16 or FP8 (E4M3) operand registers, and sends those to the matrix engine's operand collector. This page gives everything that can be seen at the ports and ring registers, so that you can verify the block from it. Cycles are cycles of ``clk``. "In cycle n" means the value sampled at the rising edge that ends cycle n.
+Dibbler-SHF takes a command that names eight consecutive accumulator registers, reads them over two register-file read ports, rewrites the 16x16 FP32 fragment that they hold as BF16 or FP8 (E4M3) operand registers, and sends those to the matrix engine's operand collector. This page gives everything that can be seen at the ports and ring registers, so that you can verify the block from it. Cycles are cycles of ``clk``. "In cycle n" means the value sampled at the rising edge that ends cycle n. Every figure on this page in microseconds or in ``ring_clk`` cycles holds with ``clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz.
 
 Ports
 -----
@@ -147,7 +147,7 @@ A command is taken in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both 
      - reserved
      - ignored
 
-The format profile is sampled when the command is taken, so a later profile write never changes an accepted command. Commands complete in the order in which they are taken. The block accepts commands while it holds fewer than four that have not started, so a steady stream of commands never stalls the read ports.
+The format profile is sampled when the command is taken, so a later profile write never changes an accepted command. Commands complete in the order in which they are taken. The block accepts commands while it holds fewer than four that have not started, so a steady stream of commands never stalls the read ports. A command starts in the cycle in which the command before it has been granted its last group on both ports, or, when every earlier command has been granted in full by the end of the cycle in which it is taken, in the cycle after it is taken.
 
 ``cmd_ready`` is low while the core is in reset, until the core holds all four format profiles after a core or ring reset (see Resets), and from a BIST start until the march has ended.
 
@@ -159,7 +159,7 @@ Lane l (0 to 31) of fragment register r (0 to 7) holds element C[2r + l div 16][
 Read ports
 ----------
 
-Port 0 reads the even registers and port 1 the odd ones. For each command, port 0 requests ``base + 2g`` and port 1 requests ``base + 2g + 1`` for g = 0, 1, 2, 3 in that order, and the commands follow each other in order.
+Port 0 reads the fragment's even registers and port 1 its odd ones. For each command, port 0 requests ``base + 2g`` and port 1 requests ``base + 2g + 1`` for g = 0, 1, 2, 3 in that order, and the commands follow each other in order.
 
 A request is accepted in a cycle in which ``rfN_req`` and ``rfN_gnt`` are both high. The register file drives ``rfN_rvalid`` high with the register's data exactly two cycles after each accepted request, and at no other time. The register file can grant in any cycle in which the request is high. The block can withdraw a request that has not been granted, and ``rfN_addr`` names the register requested in each cycle in which ``rfN_req`` is high.
 
@@ -297,17 +297,17 @@ Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Unlisted bit
    * - 0x0A
      - ``SET_WAIT``
      - 0x0000
-     - cycles in which a staged group is ready and waits because its set is being written
+     - cycles in which a staged group is ready and waits because its set is being written, and a cycle that also lacks a credit counts in both this counter and ``CREDIT_WAIT``
    * - 0x0B
      - ``COMMAND_WAIT``
      - 0x0000
      - cycles in which ``cmd_valid`` is high and ``cmd_ready`` is low
 
-The four wait counters count core cycles, stop at 0xFFFF, are cleared by a core reset and by any write to them, and read through the ring up to 2 us behind the core. ``GRANT_WAIT`` counts a cycle once when either port or both wait.
+The four wait counters count core cycles and stop at 0xFFFF. They are cleared by a core reset, after which they count from the third cycle after ``rst_n`` rises, and each by any write to its own address. They read through the ring up to 2 us behind the core. ``GRANT_WAIT`` counts a cycle once when either port or both wait.
 
 The core also sends snapshots while it is in reset, and a snapshot taken then holds the reset values. A read made 2 us or more after a core reset began, while the reset lasts, therefore returns 0 from the wait counters and idle from ``BIST_STATUS``. After a core reset of more than 2 us, no read returns a value that the core held before the reset, and this includes the first reads after the release.
 
-A profile write takes effect in the core at most 1 us after its response leaves the block. A command taken earlier can use either value. Reads of ``BIST_STATUS`` also lag the core by up to 2 us. After a ring reset alone, ``BIST_STATUS`` and the wait counters read 0 until the next copy from the core, within 2 us. A clear and a counted cycle that meet in the same cycle leave the counter at 0.
+A profile write takes effect in the core at most 1 us after its response leaves the block. A command taken earlier can use either value. A counter clear acts in the core at most 1 us after its response leaves the block. Each counter adds a waiting cycle to its count one cycle later, and ``GRANT_WAIT`` two cycles later, so a clear that the core acts on in cycle c leaves ``GRANT_WAIT`` with the cycles from c - 1 on and the other counters with the cycles from c on. Reads of ``BIST_STATUS`` also lag the core by up to 2 us. After a ring reset alone, ``BIST_STATUS`` and the wait counters read 0 until the next copy from the core, within 2 us.
 
 A BIST start or counter clear crosses to the core in a transfer. If the core takes the transfer in cycle a, it acts on the start or clear in cycle a + 3. For a start, ``BIST_STATUS`` becomes waiting at the end of that cycle and ``cmd_ready`` is low from cycle a + 4. A start or clear is lost in these cases:
 
@@ -367,7 +367,7 @@ The table gives the outcome when two requests meet on one address or resource, o
      - This is the normal case. The group is captured at the end of that cycle, written into its slot at the end of the next cycle, and read from staging in the cycle after that if its set is not being written and a credit is held. Data that arrives on one port first waits in that port's register until the other port's data arrives, so the order is free. Returns in one cycle always belong to one group, because a port is granted group h + 1 only after the other port has been granted group h.
      - ``workload``, ``grants``
    * - A command offered while four commands have not started
-     - ``cmd_ready`` stays low, and you must hold the command on ``cmd_data`` with ``cmd_valid`` high. ``COMMAND_WAIT`` counts every such cycle. ``cmd_ready`` rises in the cycle after the oldest waiting command starts, and the held command is then taken. With no grants the block takes five commands, the one that has started and four that wait.
+     - ``cmd_ready`` stays low, and you must hold the command on ``cmd_data`` with ``cmd_valid`` high. ``COMMAND_WAIT`` counts every such cycle. ``cmd_ready`` rises in the cycle after the oldest waiting command starts (see Commands), and the held command is then taken. With no grants the block takes five commands, the one that has started and four that wait.
      - ``workload``, ``formats``, ``ring``
    * - A profile write from the ring while a command uses that profile
      - A command carries the ``format`` and ``saturate`` that its profile had in the core's copy in the cycle in which it was taken, so commands already taken, including those still waiting for their grants, are never changed. A command taken in the cycle in which the core's copy changes carries the old value. Any command taken within 1 us of the write's response can carry either value.
@@ -394,7 +394,7 @@ The table gives the outcome when two requests meet on one address or resource, o
      - The response carries a snapshot that the core took less than 2 us earlier. All 16 bits come from one core cycle.
      - none
    * - A counter clear and a counted cycle in one core cycle
-     - The counter is left at 0, and the cycle is not counted.
+     - The cycle is counted after the clear. Section Ring registers gives the first cycle that each counter keeps.
      - none
    * - A ring write while an earlier transfer to the core is under way
      - The write is held in the ring domain. The next transfer carries all four profiles as the ring holds them at its launch, with every BIST start and counter clear written since the last launch, so writes that meet one transfer are merged and none is lost. If either reset is asserted before the earlier transfer is acknowledged, a BIST start or counter clear held behind it is lost, as the next rows give.

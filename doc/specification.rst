@@ -114,7 +114,7 @@ The scheduler computes the next address, the slot and the in-flight decision a c
 
 The two ports advance together by group. A port that has been granted its register of group g requests group g + 1 only once the other port's grant of group g has been seen. This keeps the four slices of a group in one set. If one port ran a register ahead, both sets would be written at every edge and no group could ever be read.
 
-Requests for a new group go low once more than four groups have been granted and not yet read, and stay low until at most two are in flight. At full rate exactly four are outstanding at the end of each cycle (the groups granted in the last four cycles, the oldest of which is read in that cycle), so the limit never binds. A credit stall makes reads fall behind, and under the fixed alternation of sets a lag of two or more groups would stall every other read and never shrink. The limit stops new grants instead. The limit alone would let the block settle into a lasting two-group lag, at 6.7 cycles a fragment, because requests resume as soon as one group is read. Holding them low until only two groups are in flight lets the reads catch up, so the lag is back to one group within 8 cycles of credits becoming available, and later fragments meet the nominal latency. Because at most five groups are ever in flight, slot reuse (after 128 groups) can never meet a group still staged.
+Both requests go low, the second half of a partly granted group included, once more than four groups have been granted and not yet read, and stay low until at most two are in flight. At full rate exactly four are outstanding at the end of each cycle (the groups granted in the last four cycles, the oldest of which is read in that cycle), so the limit never binds. A credit stall makes reads fall behind, and under the fixed alternation of sets a lag of two or more groups would stall every other read and never shrink. The limit stops new grants instead. The limit alone would let the block settle into a lasting two-group lag, at 6.7 cycles a fragment, because requests resume as soon as one group is read. Holding them low until only two groups are in flight lets the reads catch up, so the lag is back to one group within 8 cycles of credits becoming available, and later fragments meet the nominal latency. Because at most five groups are ever in flight, slot reuse (after 128 groups) can never meet a group still staged.
 
 Credits
 -------
