@@ -91,7 +91,7 @@ Resets
 
 Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous and bound each to one period of its own clock.
 
-While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low, and ring reads of the wait counters and ``BIST_STATUS`` return their reset values from 2 us after the reset began. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
+While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests go low in the third cycle in which ``rst_n`` is low, the first whose commands and grants the core discards, and ``opd_valid`` in the fourth. Ring reads of the wait counters and ``BIST_STATUS`` return their reset values from 2 us after the reset began. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
 
 Ring and memory BIST
 --------------------

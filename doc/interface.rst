@@ -345,7 +345,7 @@ Both resets are asserted asynchronously and synchronized in their own domain bef
      - both minimums
      - Both effects. The resets can be asserted and released in either order and at any phase of each other.
 
-While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. Neither reset accepts a transfer behind it.
+While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests are low from the third cycle in which ``rst_n`` is low, which is the first cycle whose ``cmd_valid`` and grants the core discards, and ``opd_valid`` is low from the fourth. A command taken or a request granted in the first two cycles is cleared with the rest of the core's state. After the release, ``cmd_ready`` stays low until the core holds all four profiles, and the requests stay low until the block has taken a command. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. Neither reset accepts a transfer behind it.
 
 The operand collector must be reset together with ``rst_n``: its operand queue and its credit return must both be empty when ``rst_n`` rises, because the block then holds 16 credits. ``opd_credit`` is ignored while the core is in reset.
 

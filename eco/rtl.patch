@@ -36,6 +36,21 @@ diff -ruN a/rtl/shf_bank.sv b/rtl/shf_bank.sv
      .write_enable  (write_enable),
      .write_address (write_address),
      .write_data    (write_high),
+diff -ruN a/rtl/shf_cmd_queue.sv b/rtl/shf_cmd_queue.sv
+--- a/rtl/shf_cmd_queue.sv
++++ b/rtl/shf_cmd_queue.sv
+@@ -88,7 +88,10 @@
+     end
+   end
+ 
+-  assign cmd_ready = cmd_ready_q;
++  // cmd_ready_q is loaded in the cycle before the reset reaches the queue, so
++  // the reset itself holds cmd_ready low in the first cycle whose command the
++  // reset discards
++  assign cmd_ready = cmd_ready_q && rst_n;
+ 
+   // Head command for the scheduler
+   assign head_valid = waiting != 4'd0;
 diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
 --- a/rtl/shf_config.sv
 +++ b/rtl/shf_config.sv
@@ -185,6 +200,23 @@ diff -ruN a/rtl/shf_config.sv b/rtl/shf_config.sv
  
    shf_clock_gate u_holding_gate (
      .clk         (clk),
+diff -ruN a/rtl/shf_scheduler.sv b/rtl/shf_scheduler.sv
+--- a/rtl/shf_scheduler.sv
++++ b/rtl/shf_scheduler.sv
+@@ -114,8 +114,11 @@
+     end
+   end
+ 
+-  assign rf0_req = request_q[0];
+-  assign rf1_req = request_q[1];
++  // request_q is loaded in the cycle before the reset reaches the scheduler,
++  // so the reset itself holds both requests low in the first cycle whose
++  // grants the reset discards
++  assign rf0_req = request_q[0] && rst_n;
++  assign rf1_req = request_q[1] && rst_n;
+   assign rf0_addr = address0_q;
+   assign rf1_addr = address1_q;
+ 
 diff -ruN a/rtl/shf_sram.sv b/rtl/shf_sram.sv
 --- a/rtl/shf_sram.sv
 +++ b/rtl/shf_sram.sv

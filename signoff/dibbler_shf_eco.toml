@@ -9,6 +9,15 @@ synth = "build/flow/top/results/asap7/dibbler_shf/eco_synth/1_2_yosys.v"
 odb = "build/flow/top/results/asap7/dibbler_shf/eco_patch/6_final.odb"
 gds = "build/flow/top/results/asap7/dibbler_shf/eco_patch/6_final.gds"
 
+# the patched constraints bound ring_rst_n's path into the core
+[[mode]]
+name = "func"
+sdc = ["build/eco/source/constraints/dibbler_shf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/source/constraints/dibbler_shf.sdc"]
+
 # the ring side follows the core's synchronized reset
 [[crossing]]
 scheme = "synchroniser"
@@ -31,10 +40,12 @@ figure = "cells_moved"
 max = 0
 
 # the patch's own cells: ten flops, their logic, a scan-enable inverter and
-# two enable gates for each of the 16 SRAMs, and the scan hand-off's delay cells
+# two enable gates for each of the 16 SRAMs, the scan hand-off's delay cells,
+# and the reset gates of cmd_ready and both requests with their reset copy and
+# its two buffers
 [[goal]]
 figure = "cells_added"
-max = 121
+max = 128
 
 # status_armed_q, five gates of its logic and three hold buffers left without loads
 [[goal]]

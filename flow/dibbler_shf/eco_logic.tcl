@@ -16,6 +16,7 @@ set ::masters {
   and2_fast AND2x2_ASAP7_75t_SL
   delay HB2xp67_ASAP7_75t_L
   delay_long HB4xp67_ASAP7_75t_L
+  buffer BUFx4_ASAP7_75t_L
 }
 set ::added {}
 set ::removed {}
@@ -373,6 +374,73 @@ set armed_data [$command_armed findITerm D]
 set armed_next [add_net eco_command_armed_next]
 add_cell and2 eco_command_armed_gate [list A [$armed_data getNet] B $release_done Y $armed_next]
 move_pin $armed_data $armed_next
+
+# Core side: hold cmd_ready and both requests low from the reset's first cycle
+# Each of these ports is driven by a buffer of its own, whose input takes an
+# AND with the synchronized reset next to that buffer. The gates take the
+# reset from a bypass copy of their own beside the synchronizer. The ports lie
+# about 300 um away on the south edge, past the SRAMs, so the copy's output
+# runs south along the west side and then east under the SRAMs, with a buffer
+# at each third of the way.
+set ::anchors {}
+set port_buffers {}
+set ports_x 0
+set ports_y 0
+foreach port {cmd_ready rf0_req rf1_req} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco_patch: no port $port"
+  }
+  set port_drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      error "eco_patch: $port also feeds [[$iterm getInst] getName]"
+    }
+    lappend port_drivers $iterm
+  }
+  set buffer [[lindex $port_drivers 0] getInst]
+  if {[llength $port_drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco_patch: $port is not driven by one buffer"
+  }
+  lappend port_buffers $port $buffer
+  lassign [$buffer getLocation] x y
+  incr ports_x $x
+  incr ports_y $y
+}
+set ports_x [expr {$ports_x / 3}]
+set ports_y [expr {$ports_y / 3}]
+
+set core_sync [find_inst {u_core_reset_sync.u_sync.sync_out$_DFF_P_}]
+lassign [$core_sync getLocation] sync_x sync_y
+set port_rst_n [reset_copy core_rst_n_ports [$core_sync getName] rst_n]
+foreach name {eco_core_rst_n_ports_synced_inv eco_core_rst_n_ports_bypass} {
+  dict set ::anchors [find_inst $name] [list $sync_x $sync_y]
+}
+
+# Buffer the copy at each third of its way to the ports
+set drop [expr {abs($sync_y - $ports_y)}]
+set way [expr {$drop + abs($ports_x - $sync_x)}]
+set step [expr {$ports_x > $sync_x ? 1 : -1}]
+foreach third {1 2} {
+  set reach [expr {$way * $third / 3}]
+  if {$reach <= $drop} {
+    set point [list $sync_x [expr {$sync_y + ($ports_y > $sync_y ? $reach : -$reach)}]]
+  } else {
+    set point [list [expr {$sync_x + $step * ($reach - $drop)}] $ports_y]
+  }
+  set repeated [add_net eco_core_rst_n_ports_$third]
+  set repeater [add_cell buffer eco_core_rst_n_ports_buffer_$third [list A $port_rst_n Y $repeated]]
+  dict set ::anchors $repeater $point
+  set port_rst_n $repeated
+}
+
+foreach {port buffer} $port_buffers {
+  set buffer_input [$buffer findITerm A]
+  set gated [add_net eco_${port}_gated]
+  set gate [add_cell and2 eco_${port}_reset_gate [list A [$buffer_input getNet] B $port_rst_n Y $gated]]
+  move_pin $buffer_input $gated
+  dict set ::anchors $gate [$buffer getLocation]
+}
 
 # Status handshake: answer in reset too, without the armed flag
 set request_sync [find_inst {u_config.u_status_request_sync.sync_out$_DFF_P_}]

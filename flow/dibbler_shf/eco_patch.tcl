@@ -9,9 +9,9 @@ global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/eco_logic.tcl
 
 # Place the new cells in free sites next to what they connect
-# A cell that drives a macro pin goes to that pin. Any other goes to the mean
-# of the pins on its nets of up to 8 pins, or of all its nets where it has
-# none. The fill cells
+# A cell that drives a macro pin goes to that pin, and a cell that the patch
+# gives a point goes there. Any other goes to the mean of the pins on its nets
+# of up to 8 pins, or of all its nets where it has none. The fill cells
 # around those points are taken out, and every other cell is locked, so that
 # only new cells move and the rest of release 1.0's placement stays.
 proc pin_point {iterm} {
@@ -52,7 +52,11 @@ set micron [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set targets {}
 foreach inst $::added {
-  set point [neighbour_mean $inst 8]
+  if {[dict exists $::anchors $inst]} {
+    set point [dict get $::anchors $inst]
+  } else {
+    set point [neighbour_mean $inst 8]
+  }
   if {![llength $point]} {
     set point [neighbour_mean $inst 1000000]
   }
