@@ -1,24 +1,29 @@
 # Release 1.1: functional ECO on the released top
 
 # Patched copy of the sources
-# Release 1.0's rtl/ and tb/ stay as they are, so that make still rebuilds its
-# database. The patches in eco/ apply to a copy, and the copy's design file
-# names the copied sources. The copy is made again only when a patch or a
-# source changes, since steps that run side by side read it.
+# Release 1.0's rtl/, tb/ and constraints stay as they are, so that make still
+# rebuilds its database. The patches in eco/ apply to a copy, and the copy's
+# design file names the copied sources. The copy is made again only when a
+# patch or a source changes, since steps that run side by side read it.
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
 
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv $(addprefix tests/scan/*.,py sv sh tcl rst)) design.json
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv $(addprefix tests/scan/*.,py sv sh tcl rst)) design.json \
+	$(TOP_SDC)
 eco-source:
 	$(call stage,eco-source,$(ECO_SOURCE_INPUTS),\
-	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
-	  cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/scan $(ECO_SOURCE)/tests/ && \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/constraints && \
+	  cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/scan $(ECO_SOURCE)/tests/ && cp $(TOP_SDC) $(ECO_SOURCE)/constraints/ && \
 	  for patch in $(ECO_PATCHES); do echo "eco-source: applying $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
 	  sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' design.json > $(ECO_BUILD)/design.json,,\
-	  $(ECO_BUILD)/design.json $(ECO_SOURCE)/rtl/dibbler_shf.sv)
+	  $(ECO_BUILD)/design.json $(ECO_SOURCE)/rtl/dibbler_shf.sv $(ECO_SDC))
+
+# The patched constraints, which sign-off and the hand-off views of the
+# patched top read
+ECO_SDC := $(ECO_SOURCE)/constraints/dibbler_shf.sdc
 
 # Synthesis of the patched RTL, as the top's own synthesis with the copy's sources
 # The result is sign-off's files.synth, against which equiv proves the ECO.
@@ -80,7 +85,8 @@ eco-checks:
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-top HANDOFF_TOP_ODB=$(ECO_PATCH_RESULTS)/6_final.odb \
-	  HANDOFF_TOP_GDS=$(ECO_PATCH_RESULTS)/6_final.gds HANDOFF_TOP_DIR=$(HANDOFF)/dibbler_shf-eco
+	  HANDOFF_TOP_GDS=$(ECO_PATCH_RESULTS)/6_final.gds HANDOFF_TOP_DIR=$(HANDOFF)/dibbler_shf-eco \
+	  HANDOFF_TOP_SDC=$(abspath $(ECO_SDC))
 
 # Release 1.1 from the sources
 # Release 1.0's layout is built as make signoff builds it, without its top's

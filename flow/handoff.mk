@@ -15,8 +15,9 @@ HANDOFF_TOP_DIR ?= $(HANDOFF)/dibbler_shf
 
 # The top's settings define no typical corner, so its libraries are named here.
 # The tile's views are those that the top was built with.
+# A top with constraints of its own names them in HANDOFF_TOP_SDC.
 HANDOFF_TOP_VARIABLES := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_VIEWS)/shf_tile_typical.lib' \
-	HANDOFF_SUPPLY_LAYER=M9
+	HANDOFF_SUPPLY_LAYER=M9 $(if $(HANDOFF_TOP_SDC),SDC_FILE=$(HANDOFF_TOP_SDC))
 
 # The SRAM model has no layout of its own.
 HANDOFF_TOP_EMPTY := fakeram7_64x256

@@ -3,14 +3,6 @@
 # the flat top holds eight tiles and 16 SRAMs, so every tool gets three times its time
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dibbler_shf.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dibbler_shf.sdc"]
-
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
