@@ -33,8 +33,10 @@ xcheck-eco: eco-source
 	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh
 
 # Sign-off's bench checks on the sources
+# Coverage and mutants run in every full sign-off, and are left out here to
+# keep CI under 20 minutes.
 bench-top:
-	$(SIGNOFF) run signoff/dibbler_shf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
+	$(SIGNOFF) run signoff/dibbler_shf.toml --only lock,design,bench --out build/signoff/ci-top
 
 bench-tile:
 	$(SIGNOFF) run signoff/shf_tile.toml --only lock,design,bench --out build/signoff/ci-tile
