@@ -544,7 +544,7 @@ No tool computes a functional patch, so ``flow/dibbler_shf/eco_logic.tcl`` makes
 Constraints
 -----------
 
-Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. In shift the tile's staging data and selects keep their functional minimum delays (150 ps and 30 ps), because the top clocks the SRAMs and the select registers in shift as it does in func. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded by one period of their own clock, and the crossings between ``clk`` and ``ring_clk`` are bounded to one core period, each without a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
+Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. In shift the tile's staging data and selects keep their functional minimum delays (150 ps and 30 ps), because the top clocks the SRAMs and the select registers in shift as it does in func. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` is bounded to one core period, and ``ring_rst_n`` to one ring period into the ring reset synchronizer. Release 1.0's SDC bounded every path of ``ring_rst_n`` to that ring period, including those into the core. Release 1.1's patched SDC bounds them to 400 ps, counted from ``ring_clk``'s mean arrival as the input delay is. The clock reaches the core's synchronizer 0.38 ns or more after the ``clk`` pin (4_cts estimate at FF), so the core never samples ``ring_rst_n`` before the clk edge at the pins, which the interface's cycle figures need. The crossings between ``clk`` and ``ring_clk`` are bounded to one core period. None of these has a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
 
 Floorplan check
 ---------------

@@ -86,10 +86,10 @@ Resets
      - 16 ``clk`` cycles
    * - ``ring_rst_n``
      - ``ring_clk``
-     - format profiles (back to 0x0002) and the ring node, and the core drops ``cmd_ready`` within 4 ``clk`` cycles
+     - format profiles (back to 0x0002) and the ring node, and the core drops ``cmd_ready`` from the fifth cycle in which ``ring_rst_n`` is low
      - 4 ``ring_clk`` cycles
 
-Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous and bound each to one period of its own clock.
+Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous. ``rst_n`` is bounded to one core period, and ``ring_rst_n`` to one ring period into the ring reset synchronizer and to 400 ps into the core. The core therefore takes ``ring_rst_n`` 0.1 to 0.7 ns after each ``clk`` edge at the pins, and the cycle figures of the Dibbler-SHF interface, sections Resets and Ring registers, hold at the pins.
 
 While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests go low in the third cycle in which ``rst_n`` is low, the first whose commands and grants the core discards, and ``opd_valid`` in the fourth. Ring reads of the wait counters and ``BIST_STATUS`` return their reset values from 2 us after the reset began. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
 
@@ -618,7 +618,7 @@ Drivers of nets without loads have no wires to extract and are left out of the a
 Changes in release 1.1
 ----------------------
 
-Release 1.1 changes three behaviours that release 1.0 did not give as the Dibbler-SHF interface states them. The layout is release 1.0's with a functional ECO on the top (Physical flow, section Functional ECO), and the tile is unchanged.
+Release 1.1 changes four behaviours that release 1.0 did not give as the Dibbler-SHF interface states them, and bounds one path more tightly. The layout is release 1.0's with a functional ECO on the top (Physical flow, section Functional ECO), and the tile is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -636,5 +636,11 @@ Release 1.1 changes three behaviours that release 1.0 did not give as the Dibble
    * - SRAM enables in scan shift
      - follow the shift data, so shift writes the staging banks and switches all 16 macros
      - held inactive while ``scan_en`` is 1
+   * - ``cmd_ready``, ``rf0_req`` and ``rf1_req`` in the third cycle in which ``rst_n`` is low
+     - show the running block's values, so a command or grant in that cycle is accepted and then lost
+     - low
+   * - Delay from ``ring_rst_n`` to the core's synchronizer
+     - bounded to 10 ns, which could shift the ring reset's cycle figures by up to ten cycles
+     - bounded to 400 ps, so the figures hold at the pins
 
 The ECO adds ten scan flops and removes one: chain 16 grows from 706 to 713 flops, so that it now delivers its stream inverted, and chain 17 from 141 to 143. Each new flop is on the chain of its own clock. Take the order and polarity of both chains from release 1.1's final netlist. No port, pin or outline changes, and the tile's views are release 1.0's.

@@ -340,10 +340,12 @@ Both resets are asserted asynchronously and synchronized in their own domain bef
      - Clears the command queue, scheduler, staging state, output pipeline, credits (back to 16), wait counters and BIST status. Ring reads of the counters and of ``BIST_STATUS`` return the reset values from 2 us after the reset begins. Read data due from requests granted before or during the reset is ignored. After release, the core asks the ring side for all four profiles, and ``cmd_ready`` stays low until they have arrived (within 2 us).
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - Returns the profiles to their reset value and clears the ring node. The core sees the ring reset within 4 ``clk`` cycles of ``ring_rst_n`` falling and drops ``cmd_ready``. After release, the ring side sends all four profiles again, and ``cmd_ready`` returns once they have arrived (within 2 us). Commands taken before the core saw the reset keep the profiles they were taken with.
+     - Returns the profiles to their reset value and clears the ring node. The core sees the ring reset through a synchronizer on ``clk`` and drops ``cmd_ready`` from the fifth cycle in which ``ring_rst_n`` is low, so a command can still be taken in the first four. After release, the ring side sends all four profiles again, and ``cmd_ready`` returns once they have arrived (within 2 us). Commands taken before the core saw the reset keep the profiles they were taken with.
    * - both
      - both minimums
      - Both effects. The resets can be asserted and released in either order and at any phase of each other.
+
+The core's synchronizer takes ``ring_rst_n`` between 0.1 and 0.7 ns after each rising edge of ``clk`` at the pins, never before it, so the cycle figures for ``ring_rst_n`` on this page hold at the pins. A fall of ``ring_rst_n`` within 0.7 ns after an edge can count as if it came before that edge, so ``cmd_ready`` may drop one cycle earlier than the figure gives.
 
 While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests are low from the third cycle in which ``rst_n`` is low, which is the first cycle whose ``cmd_valid`` and grants the core discards, and ``opd_valid`` is low from the fourth. A command taken or a request granted in the first two cycles is cleared with the rest of the core's state. After the release, ``cmd_ready`` stays low until the core holds all four profiles, and the requests stay low until the block has taken a command. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. Neither reset accepts a transfer behind it.
 
