@@ -537,9 +537,9 @@ Release 1.1 is release 1.0's routed top with a functional ECO, and release 1.0's
    * - ``make release-1.1``
      - from an empty build folder: release 1.0's layout without its top's sign-off, then all of the above, with ``--release`` on the tile and the patched top and the hand-off views written and read back
 
-No tool computes a functional patch, so ``flow/dibbler_shf/eco_logic.tcl`` makes the netlist change by hand in the database, one step for each change in the RTL patch. It finds the registers by the names that synthesis gave them, adds the new registers under the names that the patched RTL's synthesis gives them, maps the new logic to LVT cells, and removes the gates that the change leaves without loads. Synthesis merged the scan-mode bypass of the reset synchronizers into the logic that they feed, so the patch builds its own copy of the bypass for the core reset and the core's view of the ring reset. Each new register is a scan flop on the clock leaf of a register of its own domain in the same module, and is inserted into the chain right after that register, with a delay cell in front of its scan input, because the flow's hold repair does not run again. The removed register's chain neighbours are joined. The chain's next element after each run of new flops takes an HB4 delay cell: with an HB2, the hand-off from the last counter flop into ``command_accepted_q``, whose clock comes about 47 ps later, held by only +1.9 ps at FF in run 034. Each SRAM gets its own inverter of ``scan_en``, fed from the nearest scan-enable leaf, and an SLVT AND2 on each of ``ce_in`` and ``we_in`` next to the macro's pins; in run 033 one inverter for each half of the die drove 16 gates across the SRAM block, and 32 gate inputs broke the slew limit. ``cmd_ready``, ``rf0_req`` and ``rf1_req`` each take an AND2 with the core's synchronized reset in front of their port buffer. The gates are fed by a bypass copy of their own beside the synchronizer, whose output runs about 300 um south and then east under the SRAMs to the ports, with a BUFx4 at each third of the way. The two commit flops follow ``command_accepted_q``, the six release counter flops ``command_armed_q`` and the core reset's ring-side synchronizer ``start_pending_q``, so chain 16 grows from 706 to 713 flops and chain 17 from 141 to 143. Sign-off's ``equiv`` then proves the patched netlist against the resynthesized patched RTL register by register.
+No tool computes a functional patch, so ``flow/dibbler_shf/eco_logic.tcl`` makes the netlist change by hand in the database, one step for each change in the RTL patch. It finds the registers by the names that synthesis gave them, adds the new registers under the names that the patched RTL's synthesis gives them, maps the new logic to LVT cells, and removes the gates that the change leaves without loads. Synthesis merged the scan-mode bypass of the reset synchronizers into the logic that they feed, so the patch builds its own copy of the bypass for the core reset and the core's view of the ring reset. Each new register is a scan flop on the clock leaf of a register of its own domain in the same module, and is inserted into the chain right after that register, with a delay cell in front of its scan input, because the flow's hold repair does not run again. The removed register's chain neighbours are joined. The chain's next element after each run of new flops takes an HB4 delay cell: with an HB2, the hand-off from the last counter flop into ``command_accepted_q``, whose clock comes about 47 ps later, held by only +1.9 ps at FF in run 034. Each SRAM gets its own inverter of ``scan_en``, fed from the nearest scan-enable leaf, and an SLVT AND2 on each of ``ce_in`` and ``we_in`` next to the macro's pins; in run 033 one inverter for each half of the die drove 16 gates across the SRAM block, and 32 gate inputs broke the slew limit. ``cmd_ready``, ``rf0_req`` and ``rf1_req`` each take an AND2 with the core's synchronized reset in front of their port buffer. That reset is made again beside the synchronizer, as an active-high AO22 of its output and the scan bypass, and runs about 300 um south and then east under the SRAMs to the ports, through an INVx6 at each quarter of the way. The AO22, the inverters and the gates are SLVT, because with LVT cells and a buffer at each third ``cmd_ready`` missed its 500 ps budget by 36 ps at SS on the clock tree's placement estimate, where these cells meet it by 74 ps. The two commit flops follow ``command_accepted_q``, the six release counter flops ``command_armed_q`` and the core reset's ring-side synchronizer ``start_pending_q``, so chain 16 grows from 706 to 713 flops and chain 17 from 141 to 143. Sign-off's ``equiv`` then proves the patched netlist against the resynthesized patched RTL register by register.
 
-``flow/dibbler_shf/eco_patch.tcl`` runs the netlist change on a copy of release 1.0's ``6_final.odb``, places each new cell that drives a macro pin at that pin, each cell that the patch gives a point (the port reset gates, their reset copy and its buffers) at that point, and every other one at the mean of the pins on its nets of up to 8 pins, takes out the fill cells around those points and legalizes the new cells with every other cell locked, so that no cell of release 1.0 moves. Where legalization fails, it takes out fill within 6 and then 12 um and tries again (run 033). It then routes the changed nets again (incremental global route, their wires removed, detailed routing), and routes the nets of a cell again where detailed routing stops on one of its pins without access. The ECO's sign-off configuration holds the result to release 1.0's database in its ``[frozen]`` table.
+``flow/dibbler_shf/eco_patch.tcl`` runs the netlist change on a copy of release 1.0's ``6_final.odb``, places each new cell that drives a macro pin at that pin, each cell that the patch gives a point (the port reset gates, their reset copy and its inverters) at that point, and every other one at the mean of the pins on its nets of up to 8 pins, takes out the fill cells around those points and legalizes the new cells with every other cell locked, so that no cell of release 1.0 moves. Where legalization fails, it takes out fill within 6 and then 12 um and tries again (run 033). It then routes the changed nets again (incremental global route, their wires removed, detailed routing), and routes the nets of a cell again where detailed routing stops on one of its pins without access. The ECO's sign-off configuration holds the result to release 1.0's database in its ``[frozen]`` table.
 
 Constraints
 -----------

@@ -42,10 +42,10 @@ max = 0
 # the patch's own cells: ten flops, their logic, a scan-enable inverter and
 # two enable gates for each of the 16 SRAMs, the scan hand-off's delay cells,
 # and the reset gates of cmd_ready and both requests with their reset copy and
-# its two buffers
+# its three inverters
 [[goal]]
 figure = "cells_added"
-max = 128
+max = 129
 
 # status_armed_q, five gates of its logic and three hold buffers left without loads
 [[goal]]

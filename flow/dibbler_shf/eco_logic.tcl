@@ -16,7 +16,8 @@ set ::masters {
   and2_fast AND2x2_ASAP7_75t_SL
   delay HB2xp67_ASAP7_75t_L
   delay_long HB4xp67_ASAP7_75t_L
-  buffer BUFx4_ASAP7_75t_L
+  ao22_fast AO22x2_ASAP7_75t_SL
+  repeater INVx6_ASAP7_75t_SL
 }
 set ::added {}
 set ::removed {}
@@ -377,11 +378,14 @@ move_pin $armed_data $armed_next
 
 # Core side: hold cmd_ready and both requests low from the reset's first cycle
 # Each of these ports is driven by a buffer of its own, whose input takes an
-# AND with the synchronized reset next to that buffer. The gates take the
-# reset from a bypass copy of their own beside the synchronizer. The ports lie
-# about 300 um away on the south edge, past the SRAMs, so the copy's output
-# runs south along the west side and then east under the SRAMs, with a buffer
-# at each third of the way.
+# AND with the synchronized reset next to that buffer. The ports lie about
+# 300 um from the synchronizer on the south edge, past the SRAMs, so the reset
+# is made again beside the synchronizer, as an active-high AO22 of its output
+# and the scan bypass, and runs south along the west side and then east under
+# the SRAMs, through an inverter at each quarter of the way. The AO22, the
+# inverters and the gates are SLVT: with LVT cells and a buffer at each third,
+# cmd_ready missed its 500 ps budget by 36 ps at SS on the clock tree's
+# placement estimate, and these cells met it by 74 ps there.
 set ::anchors {}
 set port_buffers {}
 set ports_x 0
@@ -412,32 +416,37 @@ set ports_y [expr {$ports_y / 3}]
 
 set core_sync [find_inst {u_core_reset_sync.u_sync.sync_out$_DFF_P_}]
 lassign [$core_sync getLocation] sync_x sync_y
-set port_rst_n [reset_copy core_rst_n_ports [$core_sync getName] rst_n]
-foreach name {eco_core_rst_n_ports_synced_inv eco_core_rst_n_ports_bypass} {
+set rst_inverted [add_net eco_core_reset_ports_pin]
+set port_reset [add_net eco_core_reset_ports_active]
+add_cell inv eco_core_reset_ports_pin_inv [list A [port_net rst_n] Y $rst_inverted]
+add_cell ao22_fast eco_core_reset_ports_bypass \
+  [list A1 $scan_mode A2 $rst_inverted B1 $scan_mode_n B2 [pin_net $core_sync QN] Y $port_reset]
+foreach name {eco_core_reset_ports_pin_inv eco_core_reset_ports_bypass} {
   dict set ::anchors [find_inst $name] [list $sync_x $sync_y]
 }
 
-# Buffer the copy at each third of its way to the ports
+# Repeat the reset at each quarter of its way to the ports
+# Three inverters turn the active-high reset into core_rst_n at the gates.
 set drop [expr {abs($sync_y - $ports_y)}]
 set way [expr {$drop + abs($ports_x - $sync_x)}]
 set step [expr {$ports_x > $sync_x ? 1 : -1}]
-foreach third {1 2} {
-  set reach [expr {$way * $third / 3}]
+foreach quarter {1 2 3} {
+  set reach [expr {$way * $quarter / 4}]
   if {$reach <= $drop} {
     set point [list $sync_x [expr {$sync_y + ($ports_y > $sync_y ? $reach : -$reach)}]]
   } else {
     set point [list [expr {$sync_x + $step * ($reach - $drop)}] $ports_y]
   }
-  set repeated [add_net eco_core_rst_n_ports_$third]
-  set repeater [add_cell buffer eco_core_rst_n_ports_buffer_$third [list A $port_rst_n Y $repeated]]
+  set repeated [add_net eco_core_reset_ports_$quarter]
+  set repeater [add_cell repeater eco_core_reset_ports_repeater_$quarter [list A $port_reset Y $repeated]]
   dict set ::anchors $repeater $point
-  set port_rst_n $repeated
+  set port_reset $repeated
 }
 
 foreach {port buffer} $port_buffers {
   set buffer_input [$buffer findITerm A]
   set gated [add_net eco_${port}_gated]
-  set gate [add_cell and2 eco_${port}_reset_gate [list A [$buffer_input getNet] B $port_rst_n Y $gated]]
+  set gate [add_cell and2_fast eco_${port}_reset_gate [list A [$buffer_input getNet] B $port_reset Y $gated]]
   move_pin $buffer_input $gated
   dict set ::anchors $gate [$buffer getLocation]
 }
