@@ -2,19 +2,23 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 signs off on a development build (run 036) but its release run from an empty build folder has not been made.**
+**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is not made. Its ECO now also holds `cmd_ready` and the read requests low from the third cycle of a core reset and bounds `ring_rst_n`'s path into the core, and that ECO has not been laid out or signed off. Run 036 signed off the ECO as it stood at 059040c, without these two changes.**
 
 Release 1.0: `make release` ran at commit a92e03f in a fresh clone whose `build/` was an empty folder (run 031). It rebuilt both levels from the sources to GDS in 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time), and `signoff run --release` gave SIGNOFF PASS on `shf_tile` and on `dibbler_shf`. In the same run every own check passed and the hand-off views of both levels were written and read back. The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` still builds it.
 
-Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes three places where 1.0 departs from the interface specification:
+Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes five places where 1.0 departs from the interface specification:
 
 - ring reads during a core reset return the reset values, and never counts from before the reset;
 - a BIST start or counter clear caught by either reset is lost, as the page states;
-- every SRAM macro's enables are held inactive in scan shift.
+- every SRAM macro's enables are held inactive in scan shift;
+- `cmd_ready`, `rf0_req` and `rf1_req` are low from the third cycle in which `rst_n` is low, the first cycle whose commands and grants the core discards, where 1.0 could accept a command or a grant in that cycle and lose it;
+- every path from `ring_rst_n` into the core is bounded to 400 ps instead of 10 ns, so that the page's cycle figures for a ring reset hold at the pins.
 
-The RTL and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`): it adds 121 cells (ten scan flops among them, on the chains) and removes 9, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits and a `[frozen]` table against release 1.0's final database. The tile does not change: its views equal the manifest `eco/tile_views.sha256` (runs 035 and 036).
+The RTL, constraint and test changes are patches in `eco/`, applied to a copy (`make eco-source`). The ECO is a script on release 1.0's final database (`make eco-patch`). It adds the new cells in free sites, moves no other cell and reroutes incrementally. Its own sign-off configuration, `signoff/dibbler_shf_eco.toml`, includes the same locked limits, a `[frozen]` table against release 1.0's final database and the patched SDC. The tile does not change: its views equal the manifest `eco/tile_views.sha256` (runs 035, 036 and 037). The unread-input allowance of both top configurations now names only the reserved bits 63:20 of `cmd_data`.
 
-On the patched copy all twelve bench runs pass (runs/032). Run 036 ran the ECO of commit 059040c on release 1.0's final top, and sign-off gave SIGNOFF PASS (without `--release`, which only a release run gives). The run also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold is +19.2 ps at SS and +18.9 ps at TT, as in 1.0, and +7.1 ps at FF (1.0: +7.8). The FF figure is on the same path into tile 7, whose launch clock came 0.7 ps earlier after the ECO's router moved one of its clock wires (runs/034). Flat timing reads +3.3 ps of hold at FF, as in 1.0. Run 034, with an HB2 on the new scan hand-offs, had read +1.9 ps at FF on one of them. `make release-1.1` builds the release from an empty build folder. Its first run (035) was stopped in the top's detailed routing, because it could not end in the time left for it. On its way the tile signed off with `--release` again and its views matched release 1.0's rebuilt views. A release run needs about 6 hours 40 minutes with nothing beside it. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
+On the patched copy all twelve bench runs pass (run 037), and the `core_reset` run's sweep of a core reset over every phase of full-rate traffic fails on the copy without the port gates. Run 036 ran the ECO of commit 059040c on release 1.0's final top, and sign-off gave SIGNOFF PASS (without `--release`, which only a release run gives). The run also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold is +19.2 ps at SS and +18.9 ps at TT, as in 1.0, and +7.1 ps at FF (1.0: +7.8). The FF figure is on the same path into tile 7, whose launch clock came 0.7 ps earlier after the ECO's router moved one of its clock wires (runs/034). Flat timing reads +3.3 ps of hold at FF, as in 1.0.
+
+The present ECO was tried only on the databases of run 037 before routing. On the top's placement the patch adds 129 cells and removes 9 (run 036: 121 and 9). On the clock tree's placement estimate at SS, `cmd_ready`'s new path meets its 500 ps budget by 74.5 ps and the requests theirs by 176 ps, and `ring_rst_n` meets its 400 ps bound by 99 ps. Run 037 started `make release-1.1` from an empty build folder. On this machine its stages take 1.6 to 2 times as long as in run 031 (the tile 90 minutes to its views, against 46), so the whole release run needs about 11 hours, and it did not reach the ECO. The tile signed off with `--release` again on its way. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -26,9 +30,9 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 |---|---|---|---|---|
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed) | a92e03f, runs/031 (as run 022) | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1 | a286295, runs/026 | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` and `make release-1.1` from an empty build folder | a92e03f, runs/031; 4b1ae47, runs/037 | met |
 | Top sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
-| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS without `--release`, on the ECO in a build folder of earlier runs | 059040c, runs/036 | met; release run from an empty build folder not yet made (run 035 stopped before the ECO) |
+| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS without `--release`, on the ECO of 059040c, which lacks the port gates and the `ring_rst_n` bound | 059040c, runs/036 | open: the present ECO is not laid out, and no release run has reached the ECO (runs 035 and 037) |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack | a92e03f, runs/031 (as run 022) | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | a92e03f, runs/031 (as run 022) | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | a92e03f, runs/031 (as run 022) | met |
@@ -38,10 +42,12 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Hold, top, both modes, 1.1 | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.1 ps (FF), both modes (1.0: +19.2, +18.9, +7.8) | 059040c, runs/036 | met; FF 0.7 ps thinner than 1.0, cause in runs/034 |
 | Top slew, 1.1 | 0.32 ns | 0 pins over (0.3192 ns at SS) | 059040c, runs/036 | met |
 | Top port buffers, 1.1 | every port | every port | 059040c, runs/036 | met |
+| Core reset gates on `cmd_ready`, `rf0_req`, `rf1_req`, present ECO | the ports' budgets (500 and 400 ps from the mean clock arrival) | +74.5 ps and +176 ps at SS on the clock tree's placement estimate | 1fde777, runs/037 | open: not yet laid out |
+| `ring_rst_n` into the core, present ECO | 400 ps from `ring_clk`'s mean arrival, and never sampled before the `clk` edge at the pins | 301 ps at SS (99 ps of slack) on the clock tree's placement estimate; the clock reaches the synchronizer 383 ps or more after the pin | 704d46e, runs/037 | open: not yet laid out |
 | Top port skew, clock slew, 1.1 | 50 ps, 60 ps | 38.1 ps (SS), 39.9 ps at TT (1.0: 38.1, 33.6) | 059040c, runs/036 | met |
 | Top equivalence, 1.1 | every point | every point against the resynthesized patched RTL (`equiv`) and the patched RTL (`rtl`) | 059040c, runs/036 | met |
 | Top DRC, LVS, routing, 1.1 | clean | 0 markers outside the stock rules, LVS passes, 0 router markers | 059040c, runs/036 | met |
-| Frozen layout, 1.1 | ports, pins, pin order, outline, placement and clock tree kept; cells moved 0 | 0 changes beyond the listed cells; 121 added, 9 removed, 0 moved | 059040c, runs/036 | met |
+| Frozen layout, 1.1 | ports, pins, pin order, outline, placement and clock tree kept; cells moved 0 | 0 changes beyond the listed cells; 121 added, 9 removed, 0 moved | 059040c, runs/036 | met at 059040c; the present patch adds 129 cells on the placement (run 037) |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS) | a92e03f, runs/031 (as run 022) | met |
 | Static IR drop, top from the 60 bumps, at the workload, 1.1 | 1.9% | 0.92% (6.46 mV, VDD) | 059040c, runs/036 | met |
 | Static IR drop, both levels, at 1.25 times peak power, 1.1 | 3% | 1.33% | 059040c, runs/036 | met, estimate |
@@ -50,6 +56,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Latency (`bench_latency_cycles`), 1.1 | at most 11 | 7 | 059040c, runs/036 | met |
 | Mutants caught (all modules, control logic), release 1.0 | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 survivors: the status mirror loading before the acknowledge (which during a core reset reads the reset values the page asks for, where release 1.0 kept stale counts) and the profile copy loading every cycle (which the page's 1 us window allows) |
 | Mutants caught (all modules, control logic), release 1.1 patched copy | | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | runs/032, 059040c runs/036 | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
+| Mutants caught (all modules, control logic), present patched copy | | 29 of 30, 18 of 20 | 1fde777, runs/037 | open: a new survivor, the core reset's scan bypass, since no run asserts `rst_n` with `scan_mode` high; the two control survivors as in runs/032 |
 | Cells, placed, 1.1 | 204,000 planned | 302,892 (8 x 30,049 and 62,500) | 059040c, runs/036 | above plan, see the specification's Size |
 | SLVT share of cells, 1.1 | at most 35% | 0.3% of 302,892 (tile 0.2%, top 0.8%) | `make eco-checks`, runs/036 | met |
 | Flat timing across the hierarchy, 1.1 | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, as in 1.0 | `make eco-checks`, runs/036 | met |
@@ -104,4 +111,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the four-state check of control outputs after reset, sign-off's design and bench checks on the sources, the tile flow through global placement, sign-off's early checks on each level, and the floorplan check. `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the four-state check of control outputs after reset, sign-off's design and bench checks on release 1.0's sources and on the patched copy, the tile flow through global placement, sign-off's early checks on each level, and the floorplan check. Coverage and mutants run only in the full sign-off runs. `.ci/run` installs what it needs and calls it.
