@@ -20,7 +20,17 @@ The ``core_reset`` run gained a sweep (commit 9025fdd): ``rst_n`` falls at 0.04 
 
 All 40 steps failed on the requests, and the 10 with ``cmd_ready`` high four cycles before the reset's third cycle on ``cmd_ready`` too. In every step the third cycle was the only one with a port high. Copies that gated only ``cmd_ready``, or only the requests, still failed. With the gates committed, the twelve runs pass (bench 16 of 16 items, 72 s) and so does ``make xcheck-eco``. Release 1.0's bench and RTL are unchanged.
 
-``signoff run signoff/dibbler_shf_eco.toml --only mutants,coverage,gatesim,size -j 6`` on the patched copy and its synthesized netlist (``eco-synth`` of this run) gave coverage 3 of 3 items, size 2 of 2 and, in gate-level simulation of the synthesized netlist, all twelve runs passing from seeds 1, 2 and 3 and from all ones. Its item on the final netlist failed, as it must, for want of the ECO's database. Mutants caught 29 of 30 over all modules (one more proved equivalent and one set aside by its rule) and 18 of 20 in control logic, in 511 s. The control survivors are the two sites of run 032 (``mirror_enable`` with ``status_acknowledge_sync`` at 1, and ``copy_enable`` with ``!rst_n`` at 1). The new survivor over all modules is the core reset synchronizer's scan bypass, with ``scan_mode`` stuck at 0 in ``scan_mode ? async_rst_n : synced_rst_n``: no run asserts ``rst_n`` while ``scan_mode`` is high.
+``signoff run signoff/dibbler_shf_eco.toml --only mutants,coverage,gatesim,size -j 6`` on the patched copy and its synthesized netlist (``eco-synth`` of this run) gave coverage 3 of 3 items, size 2 of 2 and, in gate-level simulation of the synthesized netlist, all twelve runs passing from seeds 1, 2 and 3 and from all ones. Its item on the final netlist failed, as it must, for want of the ECO's database. Mutants caught 29 of 30 over all modules (one more proved equivalent and one set aside by its rule) and 18 of 20 in control logic, in 511 s. The control survivors are the two sites of run 032 (``mirror_enable`` with ``status_acknowledge_sync`` at 1, and ``copy_enable`` with ``!rst_n`` at 1). The new survivor over all modules was the core reset synchronizer's scan bypass, with ``scan_mode`` stuck at 0 in ``scan_mode ? async_rst_n : synced_rst_n``. No check held the ports while ``rst_n`` was low with ``scan_mode`` high.
+
+Commit c7f974b adds that check to every run: with ``scan_mode`` high, ``cmd_ready`` and both requests must be low in every cycle in which ``rst_n`` is low, and ``opd_valid`` from the second such cycle, which is what a bypassed synchronizer and the page's "while the core is in reset" give (the page has no cycle figures for scan mode). ``core_reset`` also gains a core reset with ``scan_mode`` high during full-rate traffic. On sign-off's mutated netlist (``+signoff_mutant=1``) the run failed:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 13142: in core reset with scan_mode high, cycle 1 of it, cmd_ready 1 rf0_req 0 rf1_req 0, expected all low from cycle 1
+   BENCH FAIL cycle 15380: in core reset with scan_mode high, cycle 1 of it, cmd_ready 1 rf0_req 1 rf1_req 1, expected all low from cycle 1
+   BENCH FAIL cycle 15381: in core reset with scan_mode high, cycle 2 of it, opd_valid 1, expected low from cycle 2
+
+The twelve runs pass on the patched copy, and the mutants run (407 s) then caught 30 of 30 over all modules and 18 of 20 in control logic. The two control survivors are run 032's.
 
 Dry runs of the patch
 ---------------------

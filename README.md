@@ -56,7 +56,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Latency (`bench_latency_cycles`), 1.1 | at most 11 | 7 | 059040c, runs/036 | met |
 | Mutants caught (all modules, control logic), release 1.0 | | 30 of 30, 18 of 20 | 3f2ba52, runs/019 | 2 survivors: the status mirror loading before the acknowledge (which during a core reset reads the reset values the page asks for, where release 1.0 kept stale counts) and the profile copy loading every cycle (which the page's 1 us window allows) |
 | Mutants caught (all modules, control logic), release 1.1 patched copy | | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | runs/032, 059040c runs/036 | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
-| Mutants caught (all modules, control logic), present patched copy | | 29 of 30, 18 of 20 | 1fde777, runs/037 | open: a new survivor, the core reset's scan bypass, since no run asserts `rst_n` with `scan_mode` high; the two control survivors as in runs/032 |
+| Mutants caught (all modules, control logic), present patched copy | | 30 of 30, 18 of 20 | c7f974b, runs/037 | 2 survivors, the two control sites of runs/032; the core reset's scan bypass survived until the bench checked the ports in a scan-mode reset |
 | Cells, placed, 1.1 | 204,000 planned | 302,892 (8 x 30,049 and 62,500) | 059040c, runs/036 | above plan, see the specification's Size |
 | SLVT share of cells, 1.1 | at most 35% | 0.3% of 302,892 (tile 0.2%, top 0.8%) | `make eco-checks`, runs/036 | met |
 | Flat timing across the hierarchy, 1.1 | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, as in 1.0 | `make eco-checks`, runs/036 | met |
