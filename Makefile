@@ -30,7 +30,7 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 xcheck-eco: eco-source
-	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh
+	RTL_DIR=$(ECO_SOURCE)/rtl OUT=build/xcheck-eco bash tests/xcheck/run.sh
 
 # Sign-off's bench checks on the sources
 # Coverage and mutants run in every full sign-off, and are left out here to
@@ -48,7 +48,16 @@ bench-eco: eco-source
 # Constraints of every level before routing
 early: tile-early top-early
 
-ci: model-test test-view-manifest xcheck xcheck-eco bench-top bench-tile bench-eco test-check-floorplan tile-place check-floorplan test-check-floorplan-tile test-check-design early
+# The steps run four at a time, beside the tile's flow, whose chain to the
+# top's early checks is most of CI's time.
+CI_STEPS := model-test test-view-manifest xcheck xcheck-eco bench-top bench-tile bench-eco test-check-floorplan \
+	tile-place check-floorplan test-check-floorplan-tile test-check-design early
+
+.PHONY: ci-steps
+ci-steps: $(CI_STEPS)
+
+ci:
+	@$(MAKE) --no-print-directory -j4 --output-sync=target ci-steps
 	@echo "ci: all steps passed"
 
 # Every level from the sources to GDS, then sign-off and the own checks

@@ -30,7 +30,7 @@ Commit c7f974b adds that check to every run: with ``scan_mode`` high, ``cmd_read
    BENCH FAIL cycle 15380: in core reset with scan_mode high, cycle 1 of it, cmd_ready 1 rf0_req 1 rf1_req 1, expected all low from cycle 1
    BENCH FAIL cycle 15381: in core reset with scan_mode high, cycle 2 of it, opd_valid 1, expected low from cycle 2
 
-The twelve runs pass on the patched copy, and the mutants run (407 s) then caught 30 of 30 over all modules and 18 of 20 in control logic. The two control survivors are run 032's.
+The twelve runs pass on the patched copy, and the mutants run (407 s) then caught 30 of 30 over all modules and 18 of 20 in control logic. The two control survivors are run 032's. Commit 6ad2ef3 then holds ``opd_valid`` low from the fourth cycle of a core reset, as the page gives it, where the check had started at the fifth. The twelve runs pass with it (bench 16 of 16, 70 s). On a scratch copy whose operand output took the reset one cycle late, the earlier check passed and the new one failed in ``core_reset`` and ``resets`` (``BENCH FAIL cycle 9917: in core reset, cycle 4 of it, opd_valid 1, expected low from cycle 4``).
 
 Dry runs of the patch
 ---------------------
@@ -120,7 +120,18 @@ Release run
      - 12.4 min
      - 1.9
 
-The tile's ``signoff run signoff/shf_tile.toml --release`` gave SIGNOFF PASS (28 passed, ``record`` 16 of 16). ``make eco-tile-views`` found all 7 views equal to ``eco/tile_views.sha256``, and the tile's hand-off views read back. ``eco-synth`` synthesized the patched RTL at 4b1ae47. At this pace the top's remaining stages take about 7 hours (global routing and repair, detailed routing and the two passes of the cell ECO), and the whole release run about 11 hours, longer than the time that the run had. It did not reach the ECO, so the present ECO has not been laid out, signed off or checked. The stages that finish stay in that build folder, and a later ``make eco-patch`` there starts from the first stage that did not.
+The tile's ``signoff run signoff/shf_tile.toml --release`` gave SIGNOFF PASS (28 passed, ``record`` 16 of 16). ``make eco-tile-views`` found all 7 views equal to ``eco/tile_views.sha256``, and the tile's hand-off views read back. ``eco-synth`` synthesized the patched RTL at 4b1ae47. The top's logs agree with the figures that record 026 gives for release 1.0's build up to its global route: the clock tree's repair inserted 10,087 hold buffers, the balance on the global route took four passes, and the repair on the global route found 93 setup endpoints and 2,536 hold endpoints. Its hold repair then departed from release 1.0's. Record 026's ended with 1,080 hold buffers and +20.0 ps:
+
+.. code-block:: text
+
+   run 026:     final |       0 |    1080 |            0 |    +0.6% |  20.009 |   0.000 | u_rf_capture.port1_data[967]$_DFF_P_/D
+   run 037:      1010 |       0 |    2889 |            0 |    +0.3% | -20.736 | -1915.992 | u_convert.high_q[318]$_DFF_P_/D
+
+HOLD_REPAIR_END
+
+So on this machine ``make`` does not rebuild release 1.0's top, although the tile's views come out equal byte for byte. The tools report no version beyond OpenROAD 26Q2, and the earlier records name none, so the cause was not found. An ECO made on this build would sit on a top that is not release 1.0's, and its sign-off figures could not be compared with release 1.0's.
+
+At this pace the top's remaining stages take about 7 hours (global routing and repair, detailed routing and the two passes of the cell ECO), and the whole release run about 11 hours, longer than the time that the run had. It did not reach the ECO, so the present ECO has not been laid out, signed off or checked. The stages that finish stay in that build folder, and a later ``make eco-patch`` there starts from the first stage that did not.
 
 Open
 ----

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Four-state check: no control output of Dibbler-SHF is unknown after reset
 #
-# RTL_DIR replaces rtl/ in the file list, so that a modified copy can be checked.
+# RTL_DIR replaces rtl/ in the file list, so that a modified copy can be checked,
+# and OUT the output folder.
 set -e
 cd "$(dirname "$0")/../.."
-OUT=build/xcheck
+OUT=${OUT:-build/xcheck}
 RTL_DIR=${RTL_DIR:-rtl}
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p $OUT
