@@ -127,15 +127,15 @@ The tile's ``signoff run signoff/shf_tile.toml --release`` gave SIGNOFF PASS (28
    run 026:     final |       0 |    1080 |            0 |    +0.6% |  20.009 |   0.000 | u_rf_capture.port1_data[967]$_DFF_P_/D
    run 037:      1010 |       0 |    2889 |            0 |    +0.3% | -20.736 | -1915.992 | u_convert.high_q[318]$_DFF_P_/D
 
-HOLD_REPAIR_END
+From iteration 1,550 on, the repair added buffers without progress: by iteration 1,880 it had inserted 633 more (4,114 to 4,747), while its total stood at -505.8 ps and its worst at -20.7 ps on ``u_convert.high_q[318]$_DFF_P_/D``. The run was stopped at 20:53, in that repair, after 3 hours 12 minutes.
 
 So on this machine ``make`` does not rebuild release 1.0's top, although the tile's views come out equal byte for byte. The tools report no version beyond OpenROAD 26Q2, and the earlier records name none, so the cause was not found. An ECO made on this build would sit on a top that is not release 1.0's, and its sign-off figures could not be compared with release 1.0's.
 
-At this pace the top's remaining stages take about 7 hours (global routing and repair, detailed routing and the two passes of the cell ECO), and the whole release run about 11 hours, longer than the time that the run had. It did not reach the ECO, so the present ECO has not been laid out, signed off or checked. The stages that finish stay in that build folder, and a later ``make eco-patch`` there starts from the first stage that did not.
+Even had the repair converged, at this pace the top's remaining stages would have taken about 7 hours (global routing and repair, detailed routing and the two passes of the cell ECO), and the whole release run about 11 hours. The run did not reach the ECO, so the present ECO has not been laid out, signed off or checked.
 
 Open
 ----
 
-- The ECO on release 1.0's final top, its sign-off, the own checks and the hand-off views, and the README's release 1.1 figures from them.
+- Release 1.0's top cannot be rebuilt on this machine, and its final database is kept nowhere else, so the ECO has no base here. The ECO on release 1.0's final top, its sign-off, the own checks and the hand-off views, and the README's release 1.1 figures from them, wait for that. The other way is a new implementation of the top with this machine's tools, whose global-route hold repair would first have to be made to converge.
 - The delay of ``ring_rst_n`` into the core and the clock's latency at its synchronizer on the routed layout, and the interface's sampling window from them.
 - ``rst_n`` is bounded to one core period, which counts from ``clk``'s mean arrival in the same way. Its path measured about 90 ps at SS, but the bound alone lets the interface's "third cycle in which ``rst_n`` is low" slip by one at the pins. It was left as it is.

@@ -2,9 +2,9 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is not made. Its ECO now also holds `cmd_ready` and the read requests low from the third cycle of a core reset and bounds `ring_rst_n`'s path into the core, and that ECO has not been laid out or signed off. Run 036 signed off the ECO as it stood at 059040c, without these two changes.**
+**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is not made. Its ECO now also holds `cmd_ready` and the read requests low from the third cycle of a core reset and bounds `ring_rst_n`'s path into the core, and that ECO has not been laid out or signed off. Run 036 signed off the ECO as it stood at 059040c, without these two changes. On the machine of run 037, `make` no longer rebuilds release 1.0's top, on which the ECO is made: the global route's hold repair departs from release 1.0's and did not converge (runs/037).**
 
-Release 1.0: `make release` ran at commit a92e03f in a fresh clone whose `build/` was an empty folder (run 031). It rebuilt both levels from the sources to GDS in 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time), and `signoff run --release` gave SIGNOFF PASS on `shf_tile` and on `dibbler_shf`. In the same run every own check passed and the hand-off views of both levels were written and read back. The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` still builds it.
+Release 1.0: `make release` ran at commit a92e03f in a fresh clone whose `build/` was an empty folder (run 031). It rebuilt both levels from the sources to GDS in 5 hours 42 minutes with a peak resident memory of 31.9 GB (GNU time), and `signoff run --release` gave SIGNOFF PASS on `shf_tile` and on `dibbler_shf`. In the same run every own check passed and the hand-off views of both levels were written and read back. The outline is the one locked at RTL freeze: a block of 512 x 320 um (1.6:1) around eight tiles of 54.432 x 111.24 um, each at 52.1% utilization after placement. Release 1.0's RTL, bench, constraints and flow scripts are frozen, so `make release` built it again in runs 033 and 035. On the machine of run 037 the tile still comes out equal byte for byte, but the top's repair on the global route inserts other hold buffers than release 1.0's and did not converge.
 
 Release 1.1 is release 1.0's layout with a functional ECO on the top. It changes five places where 1.0 departs from the interface specification:
 
@@ -18,7 +18,7 @@ The RTL, constraint and test changes are patches in `eco/`, applied to a copy (`
 
 On the patched copy all twelve bench runs pass (run 037), and the `core_reset` run's sweep of a core reset over every phase of full-rate traffic fails on the copy without the port gates. Run 036 ran the ECO of commit 059040c on release 1.0's final top, and sign-off gave SIGNOFF PASS (without `--release`, which only a release run gives). The run also passed every own check and wrote and read back the hand-off views. Compared with release 1.0, setup at SS is +49.5 ps (1.0: +49.1). Hold is +19.2 ps at SS and +18.9 ps at TT, as in 1.0, and +7.1 ps at FF (1.0: +7.8). The FF figure is on the same path into tile 7, whose launch clock came 0.7 ps earlier after the ECO's router moved one of its clock wires (runs/034). Flat timing reads +3.3 ps of hold at FF, as in 1.0.
 
-The present ECO was tried only on the databases of run 037 before routing. On the top's placement the patch adds 129 cells and removes 9 (run 036: 121 and 9). On the clock tree's placement estimate at SS, `cmd_ready`'s new path meets its 500 ps budget by 74.5 ps and the requests theirs by 176 ps, and `ring_rst_n` meets its 400 ps bound by 99 ps. Run 037 started `make release-1.1` from an empty build folder. On this machine its stages take 1.6 to 2 times as long as in run 031 (the tile 90 minutes to its views, against 46), so the whole release run needs about 11 hours, and it did not reach the ECO. The tile signed off with `--release` again on its way. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
+The present ECO was tried only on the databases of run 037 before routing. On the top's placement the patch adds 129 cells and removes 9 (run 036: 121 and 9). On the clock tree's placement estimate at SS, `cmd_ready`'s new path meets its 500 ps budget by 74.5 ps and the requests theirs by 176 ps, and `ring_rst_n` meets its 400 ps bound by 99 ps. Run 037 started `make release-1.1` from an empty build folder. The tile signed off with `--release` again on its way. The top's stages matched release 1.0's figures up to the repair on the global route, whose hold repair had inserted 4,747 buffers, against release 1.0's 1,080, with -20.7 ps left and no progress for 330 iterations, when the run was stopped. On this machine the stages also take 1.6 to 2 times as long as in run 031 (the tile 90 minutes to its views, against 46), so a whole release run would need about 11 hours. The table gives release 1.1's figures from run 036 where a row says 1.1, and release 1.0's elsewhere.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -32,7 +32,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1 | a286295, runs/026 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` and `make release-1.1` from an empty build folder | a92e03f, runs/031; 4b1ae47, runs/037 | met |
 | Top sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS with `--release` in `make release` from an empty build folder | a92e03f, runs/031 | met |
-| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS without `--release`, on the ECO of 059040c, which lacks the port gates and the `ring_rst_n` bound | 059040c, runs/036 | open: the present ECO is not laid out, and no release run has reached the ECO (runs 035 and 037) |
+| Top sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS without `--release`, on the ECO of 059040c, which lacks the port gates and the `ring_rst_n` bound | 059040c, runs/036 | open: the present ECO is not laid out; no release run has reached the ECO (runs 035 and 037), and on the machine of run 037 release 1.0's top does not rebuild |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack | a92e03f, runs/031 (as run 022) | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | a92e03f, runs/031 (as run 022) | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | a92e03f, runs/031 (as run 022) | met |
