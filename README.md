@@ -111,4 +111,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the four-state check of control outputs after reset, sign-off's design and bench checks on release 1.0's sources and on the patched copy, the tile flow through global placement, sign-off's early checks on each level, and the floorplan check. Coverage and mutants run only in the full sign-off runs. `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the four-state check of control outputs after reset, sign-off's design and bench checks on release 1.0's sources and on the patched copy, the tile flow through global placement, sign-off's early checks on each level, and the floorplan check. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` took 1068 s on an otherwise idle machine (commit 8f1fbdb, on the machine of run 037). `.ci/run` installs what it needs and calls it.
