@@ -129,7 +129,7 @@ The tile's ``signoff run signoff/shf_tile.toml --release`` gave SIGNOFF PASS (28
 
 From iteration 1,550 on, the repair added buffers without progress: by iteration 1,880 it had inserted 633 more (4,114 to 4,747), while its total stood at -505.8 ps and its worst at -20.7 ps on ``u_convert.high_q[318]$_DFF_P_/D``. The run was stopped at 20:53, in that repair, after 3 hours 12 minutes.
 
-So on this machine ``make`` does not rebuild release 1.0's top, although the tile's views come out equal byte for byte. The tools report no version beyond OpenROAD 26Q2, and the earlier records name none, so the cause was not found. An ECO made on this build would sit on a top that is not release 1.0's, and its sign-off figures could not be compared with release 1.0's.
+A second run of the same stage from the same database, in a folder of its own, gave the same log line for line, apart from times and folders, through the setup repair and the first 110 iterations of the hold repair, and was then stopped. The departure is therefore not a difference from run to run on this machine. So on this machine ``make`` does not rebuild release 1.0's top, although the tile's views come out equal byte for byte. The tools report no version beyond OpenROAD 26Q2, and the earlier records name none, so the cause was not found. An ECO made on this build would sit on a top that is not release 1.0's, and its sign-off figures could not be compared with release 1.0's.
 
 Even had the repair converged, at this pace the top's remaining stages would have taken about 7 hours (global routing and repair, detailed routing and the two passes of the cell ECO), and the whole release run about 11 hours. The run did not reach the ECO, so the present ECO has not been laid out, signed off or checked.
 
