@@ -30,7 +30,7 @@ Commit c7f974b adds that check to every run: with ``scan_mode`` high, ``cmd_read
    BENCH FAIL cycle 15380: in core reset with scan_mode high, cycle 1 of it, cmd_ready 1 rf0_req 1 rf1_req 1, expected all low from cycle 1
    BENCH FAIL cycle 15381: in core reset with scan_mode high, cycle 2 of it, opd_valid 1, expected low from cycle 2
 
-The twelve runs pass on the patched copy, and the mutants run (407 s) then caught 30 of 30 over all modules and 18 of 20 in control logic. The two control survivors are run 032's. Commit 6ad2ef3 then holds ``opd_valid`` low from the fourth cycle of a core reset, as the page gives it, where the check had started at the fifth. The twelve runs pass with it (bench 16 of 16, 70 s). On a scratch copy whose operand output took the reset one cycle late, the earlier check passed and the new one failed in ``core_reset`` and ``resets`` (``BENCH FAIL cycle 9917: in core reset, cycle 4 of it, opd_valid 1, expected low from cycle 4``).
+The twelve runs pass on the patched copy, and the mutants run (407 s) then caught 30 of 30 over all modules and 18 of 20 in control logic. The two control survivors are run 032's. Commit 6ad2ef3 then holds ``opd_valid`` low from the fourth cycle of a core reset, as the page gives it, where the check had started at the fifth. The twelve runs pass with it (bench 16 of 16, 70 s). On a copy of the patched RTL whose operand output took the reset one cycle late, the earlier check passed and the new one failed in ``core_reset`` and ``resets`` (``BENCH FAIL cycle 9917: in core reset, cycle 4 of it, opd_valid 1, expected low from cycle 4``).
 
 Dry runs of the patch
 ---------------------
