@@ -127,7 +127,7 @@ The tile's ``signoff run signoff/shf_tile.toml --release`` gave SIGNOFF PASS (28
    run 026:     final |       0 |    1080 |            0 |    +0.6% |  20.009 |   0.000 | u_rf_capture.port1_data[967]$_DFF_P_/D
    run 037:      1010 |       0 |    2889 |            0 |    +0.3% | -20.736 | -1915.992 | u_convert.high_q[318]$_DFF_P_/D
 
-From iteration 1,550 on, the repair added buffers without progress: by iteration 1,880 it had inserted 633 more (4,114 to 4,747), while its total stood at -505.8 ps and its worst at -20.7 ps on ``u_convert.high_q[318]$_DFF_P_/D``. The run was stopped at 20:53, in that repair, after 3 hours 12 minutes.
+From iteration 1,550 on, the repair added buffers without progress: by iteration 1,880 it had inserted 633 more (4,114 to 4,747), while its total stood at -505.8 ps and its worst at -20.7 ps on ``u_convert.high_q[318]$_DFF_P_/D``. The run was stopped at 20:53, in that repair, after 3 hours 12 minutes. The endpoint that the repair could not mend takes tile 7's ``xbar_data[78]`` through the hold buffer ``hold35026`` of the tree step. On the global route of ``4_cts.odb`` before any repair it read -31.5 ps of hold at FF, with tile 7's clock pin 262 ps ahead of the capture register's, and +758 ps of setup at SS, so setup does not stand in the way of a hold fix there.
 
 A second run of the same stage from the same database, in a folder of its own, gave the same log line for line, apart from times and folders, through the setup repair and the first 110 iterations of the hold repair, and was then stopped. The departure is therefore not a difference from run to run on this machine. So on this machine ``make`` does not rebuild release 1.0's top, although the tile's views come out equal byte for byte. The tools report no version beyond OpenROAD 26Q2, and the earlier records name none, so the cause was not found. An ECO made on this build would sit on a top that is not release 1.0's, and its sign-off figures could not be compared with release 1.0's.
 
