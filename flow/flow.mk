@@ -228,7 +228,7 @@ top-cts: top-place $(TOP_TILE)
 # sets the clock's layers before its global routing and repair. Detailed
 # routing is a stage of its own, so that it starts again from the saved global
 # route.
-TOP_GRT := flow/dibbler_shf/pre_route.tcl flow/dibbler_shf/route_balance.tcl \
+TOP_GRT := flow/dibbler_shf/pre_route.tcl flow/dibbler_shf/route_balance.tcl flow/dibbler_shf/route_taps.tcl \
 	flow/dibbler_shf/gate_clock.tcl flow/dibbler_shf/sram_clock.tcl flow/dibbler_shf/post_grt.tcl \
 	flow/dibbler_shf/hold_mend.tcl
 top-grt: top-cts

@@ -13,6 +13,7 @@ source $::env(TOP_FLOW_DIR)/pre_route.tcl
 # incremental global routes made the repair after them fail (EST-0104).
 source $::env(TOP_FLOW_DIR)/sram_clock.tcl
 source $::env(TOP_FLOW_DIR)/gate_clock.tcl
+source $::env(TOP_FLOW_DIR)/route_taps.tcl
 set block [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -21,6 +22,9 @@ estimate_parasitics -global_routing
 set gate_clock::on_global_route 1
 global_route -start_incremental
 gate_clock::balance $clock_root 20
+
+# Move the branches still off the mean by measured arrival
+route_taps::refine $clock_root 20 60 5
 
 set channel [open $::env(TILE_LATENCY_FILE)]
 set tile_latency [string trim [read $channel]]
