@@ -62,11 +62,14 @@ The top's ECO first adds and resizes cells (``flow/scripts/eco_hold.tcl``, ``TOP
 
 - A tile whose clock pin is reached more than 10 ps before the other tiles' mean gets a buffer between its clock buffer and the pin. Each of BUFx2, BUFx3, BUFx4 and BUFx6f in LVT and RVT is placed and timed in turn, and the one that brings the pin nearest the mean is kept (runs 028 and 029).
 - A tree buffer that lies more than 20 um from all its loads, where a load pin reads over 280 ps of slew, moves to the centre of its loads.
-- A port register more than 45 ps after the port registers' mean, behind a repair buffer below its leaf, moves to the nearest leaf of its own tree within 40 um, and a buffer left without loads is removed.
+- A port register more than 45 ps after the mean, behind a repair buffer below its leaf, moves to the nearest leaf of its own tree within 40 um, and a buffer left without loads is removed.
 - Register clock pins over 55 ps of slew at the slow corner get a BUFx12 beside them. The tile's clock pin counts as one.
-- The leaf drivers of port registers still more than 45 ps from the mean change threshold flavor, to SLVT if late and RVT if early.
+- A leaf whose port registers are clocked more than 45 ps before the mean gets a delay buffer in front of it, chosen from the same eight cells as the tiles' and timed in turn. A gated branch can sit on the mean while its own tree spreads its leaves, and six leaves of the read port's capture registers were 51 to 56 ps early at SS on the global route of run 038.
+- The leaf drivers of port registers still more than 45 ps after the mean change to SLVT.
 
-The step then repairs slew and adds delay cells wherever hold is under 15 ps. Those 15 ps cover the few ps between this extraction and sign-off's and the 4 to 7 ps by which flat timing reads hold into the tiles worse than the tiles' views. At 10 ps, sign-off read +8.1 ps at FF into tile 7's select inputs, and flat timing +1.3 ps (run 029). The changed cells are legalized with every other cell locked, and the nets of the new and resized cells and the clock nets that the clock steps changed are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). A second pass then repairs only hold, under sign-off's shift mode, because the flow's constraints time ``scan_in[17]`` against ``clk`` while it reaches a ``ring_clk`` flop (run 027). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
+The mean is that of every register on ``clk``, from which the port budgets count, and only registers on ``clk`` are judged, since the ring's 10 ns period gives its registers ten times the room.
+
+The step then repairs slew and puts an HB4 delay cell wherever hold is under 15 ps, on the load pin nearest the endpoint along the short path whose setup slack exceeds 100 ps, in up to four rounds. The installed tools' hold repair is not used, because it does not end once it stops gaining (runs 037 and 038). Those 15 ps cover the few ps between this extraction and sign-off's and the 4 to 7 ps by which flat timing reads hold into the tiles worse than the tiles' views. At 10 ps, sign-off read +8.1 ps at FF into tile 7's select inputs, and flat timing +1.3 ps (run 029). The changed cells are legalized with every other cell locked, and the nets of the new and resized cells and the clock nets that the clock steps changed are routed again (incremental global route, their wires removed, detailed routing). A swap between threshold flavors keeps its wires, since the flavors share one layout. The signal nets of the cells within 1 um of a changed cell are routed again too, because a larger cell ECO once stopped on a pin without access on an untouched net (DRT-1231, run 024). Should detailed routing still stop on a pin, the step is run again once or twice with that cell's nets added (``eco_reroute_nets.txt`` in the variant's results). A second pass then repairs only hold, under sign-off's shift mode, because the flow's constraints time ``scan_in[17]`` against ``clk`` while it reaches a ``ring_clk`` flop (run 027). The tile skips this step (``ECO_CELLS = 0``), since two cell ECOs on it each left about 60 pins over the slew limit (run 020).
 
 Both levels then repair by threshold voltage on wires extracted again (``flow/scripts/eco.tcl``). The ECO moves drivers of pins over the slew limit and every gate on a path under the setup margin (0 ps on the tile, 50 ps on the top, ``TOP_ECO_SETUP_MARGIN``) to SLVT, a lockup latch included, and slows the last cell before each endpoint under the level's hold margin (10 ps on the tile, 20 ps on the top).
 
@@ -275,7 +278,7 @@ Every output port that logic drives directly then gets a BUFx4 beside its pin, b
 
 The timing repair that follows frees the HB hold cells and may add new buffers up to 60% of the instance count. It can stop for hundreds of rounds at one endpoint (RSZ-0064) while it adds buffers elsewhere, so ``post_cts.tcl`` then puts an HB4 delay cell in front of each endpoint still under the hold margin whose setup slack exceeds 100 ps, in up to four rounds.
 
-The routing stage first balances the gates, the free leaves and the tiles again, as above, on the wires of a global route of its own (``flow/dibbler_shf/route_balance.tcl``). The placement's estimate draws a clock net straight across the tile row, where the tiles leave only M7 free, so that on the global route the converter's and the operand register's branches arrived 30 to 50 ps after the mean that the estimate had balanced them to, and their registers missed hold against the tiles' outputs (run 024). The balance writes ``4_cts.odb`` from the tree builder's ``4_1_cts.odb`` in a session of its own, because its incremental global routes left the parasitics in a state that the repair after them refused (EST-0104). The routing stage then repairs timing again on its global route (``flow/dibbler_shf/post_grt.tcl``): slew, then setup, then hold to the flow's margin of 20 ps. A margin of 30 ps left one endpoint under 0 at sign-off in run 024, but in run 025 the repair found 5,036 endpoints under it. The installed tools' hold repair does not end once it stops gaining, and no option of it bounds it (runs 037 and 038), so hold is repaired here by a delay cell (HB4) in front of each endpoint under the margin whose setup slack exceeds 100 ps, in up to four rounds (``flow/dibbler_shf/hold_mend.tcl``, which also mends the clock tree step's leftovers). What routing takes back is mended by the top's cell ECO.
+The routing stage first balances the gates, the free leaves and the tiles again, as above, on the wires of a global route of its own (``flow/dibbler_shf/route_balance.tcl``). The placement's estimate draws a clock net straight across the tile row, where the tiles leave only M7 free, so that on the global route the converter's and the operand register's branches arrived 30 to 50 ps after the mean that the estimate had balanced them to, and their registers missed hold against the tiles' outputs (run 024). The balance judges a tap by its driver's arrival alone, so on the global route it hung the west corner's branches (the core reset synchronizer, ``u_config``'s holding gate and the stall counters) on a tap about 150 um away, whose wire left them 48 to 94 ps after the mean (run 038). ``flow/dibbler_shf/route_taps.tcl`` therefore takes the branches still more than 20 ps off, in groups on one tap within 60 um of one another, and tries for each group the five taps that come closest once the group's present delay from its tap is counted. Each try is routed and timed, and the group stays on the tap that leaves the least distance beyond 20 ps summed over every branch, in up to two rounds. The sum counts every branch because a group hung on a delay chain or an upper net slows every branch below that net, which took the read sequencer's gates 46 ps late when only the group was judged. The balance writes ``4_cts.odb`` from the tree builder's ``4_1_cts.odb`` in a session of its own, because its incremental global routes left the parasitics in a state that the repair after them refused (EST-0104). The routing stage then repairs timing again on its global route (``flow/dibbler_shf/post_grt.tcl``): slew, then setup, then hold to the flow's margin of 20 ps. A margin of 30 ps left one endpoint under 0 at sign-off in run 024, but in run 025 the repair found 5,036 endpoints under it. The installed tools' hold repair does not end once it stops gaining, and no option of it bounds it (runs 037 and 038), so hold is repaired here by a delay cell (HB4) in front of each endpoint under the margin whose setup slack exceeds 100 ps, in up to four rounds (``flow/dibbler_shf/hold_mend.tcl``, which also mends the clock tree step's leftovers). What routing takes back is mended by the top's cell ECO.
 
 The routing stage (``flow/dibbler_shf/pre_route.tcl``) routes the clock nets on M4 to M7. Left to the router, they lay mostly on M2 to M4, at up to 46 ohm/um against the 19 ohm/um of M5 on which the tree is estimated and balanced, so that a converter leaf took 119 ps at FF and its registers missed hold by 42.7 ps (run 023). The SDC is read again with ``clock_tree_built`` set, so that the port budgets count from the built tree. The flow's mode has no hold check from ``scan_en``, because sign-off holds it constant in both modes. With that check, hold repair spent 8,000 rounds at one SE pin and never reached the converter's misses behind it.
 

@@ -91,45 +91,68 @@ namespace eval eco_clock {
     return $found
   }
 
-  # Register clock pins on port paths, each with its latest arrival
+  # Clock pins of the registers on clk, outside the tiles and SRAMs
+  proc clock_registers {} {
+    set found {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+
+  # Mean clock arrival of the registers on clk, which port budgets count from
+  proc clock_mean {} {
+    set pins [clock_registers]
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+
+  # Clock pins of the registers on clk that start or end a port path, each
+  # with its latest arrival
   # The arrivals are read only once the paths are collected, because reading
   # one can free the paths found.
   proc port_pins {} {
+    set on_clk {}
+    foreach pin [clock_registers] {
+      dict set on_clk [get_full_name [get_cells -of_objects $pin]] 1
+    }
     set cells {}
     foreach {search end} [list [list -from [all_inputs -no_clocks]] endpoint [list -to [all_outputs]] startpoint] {
       foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 1000000 \
           -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set cell [get_cells -quiet -of_objects [get_property $path $end]]
-        if {[llength $cell]} {
+        if {[llength $cell] && [dict exists $on_clk [get_full_name $cell]]} {
           dict set cells [get_full_name $cell] 1
         }
       }
     }
     set found {}
     foreach name [dict keys $cells] {
-      set clock_pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"]
-      if {[llength $clock_pin]} {
-        dict set found [get_full_name $clock_pin] [expr {[get_property $clock_pin arrival_max_rise] * 1.0}]
-      }
+      set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+      dict set found [get_full_name $clock_pin] [expr {[get_property $clock_pin arrival_max_rise] * 1.0}]
     }
     return $found
   }
 
-  # Port registers further from their mean than the limit, as {pin offset}
+  # Port registers further than the limit from the mean of every register on
+  # clk, as {pin offset}
+  # The ring's registers are on ring_clk, whose 10 ns period gives them 500 ps.
   proc port_outliers {} {
     variable port_limit
     set arrivals [port_pins]
-    if {![dict size $arrivals]} {
-      return {}
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set mean [clock_mean]
     set found {}
     dict for {name arrival} $arrivals {
       if {abs($arrival - $mean) > $port_limit} {
         lappend found [list [get_pins $name] [expr {$arrival - $mean}]]
       }
     }
-    puts [format "eco_clock: %d port registers, mean arrival %.1f ps, %d beyond %.0f ps" \
+    puts [format "eco_clock: %d port registers on clk, mean arrival of clk %.1f ps, %d beyond %.0f ps" \
       [dict size $arrivals] $mean [llength $found] $port_limit]
     return $found
   }
@@ -240,6 +263,155 @@ namespace eval eco_clock {
         [[$pin_iterm getInst] getName] $best $best_error]
       incr index
     }
+  }
+
+  # Put a delay buffer in front of each leaf whose port registers are clocked
+  # early beyond the limit
+  # A gated branch can sit on the mean while its own tree spreads its leaves,
+  # so that on the global route of run 038 six leaves of the read port's
+  # capture registers were clocked 51 to 56 ps before the mean at SS. Each
+  # candidate is timed in turn, and the wire that the leaf's input net loses
+  # with its extracted parasitics is added back, as for the tiles.
+  proc delay_early_leaves {} {
+    variable port_limit
+    variable touched
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach size {2 3 4 6f} {
+      foreach vt {L R} {
+        lappend candidates BUFx${size}_ASAP7_75t_$vt
+      }
+    }
+    set leaves {}
+    foreach item [port_outliers] {
+      lassign $item pin offset
+      set driver [driver_of $pin]
+      if {$offset < 0 && $driver ne "" && [clock_cell $driver] && ![string match ICG* [[$driver getMaster] getName]]} {
+        dict lappend leaves [$driver getName] [sta::sta_to_db_pin $pin]
+      }
+    }
+    set index 0
+    dict for {name iterms} $leaves {
+      set leaf [$block findInst $name]
+      set input [$leaf findITerm A]
+      set tap [$input getNet]
+      set mean [clock_mean]
+      set wire [expr {[arrival $input] - [arrival [driver_iterm $tap]]}]
+      set net [odb::dbNet_create $block eco_leaf_delay_${index}_net]
+      $net setSigType CLOCK
+      $input disconnect
+      $input connect $net
+
+      # Time each candidate
+      set best ""
+      set best_error 1e9
+      foreach cell $candidates {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_leaf_delay_$index]
+        [$delay findITerm A] connect $tap
+        [$delay findITerm Y] connect $net
+        set offset [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {arrival $iterm}]] / [llength $iterms] + $wire - $mean}]
+        if {abs($offset) < $best_error} {
+          set best $cell
+          set best_error [expr {abs($offset)}]
+          set best_offset $offset
+        }
+        odb::dbInst_destroy $delay
+      }
+
+      # Place the nearest beside the leaf
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $best] eco_leaf_delay_$index]
+      [$delay findITerm A] connect $tap
+      [$delay findITerm Y] connect $net
+      $delay setLocation {*}[$leaf getLocation]
+      $delay setPlacementStatus PLACED
+      dict set touched [$tap getName] 1
+      dict set touched [$net getName] 1
+      puts [format "eco_clock: %s delayed by %s, its %d port registers about %+.1f ps from the mean" \
+        $name $best [llength $iterms] $best_offset]
+      incr index
+    }
+  }
+
+  # Hang each leaf whose port registers are clocked late beyond the limit on
+  # the net of its own tree whose driver switches that much earlier
+  # The operand port's tag registers, which the clock tree step moves to their
+  # group's side of the tile row, lie about 100 um west of the rest of their
+  # branch, and their leaf was clocked 60 ps after the mean at SS on the global
+  # route of run 039.
+  proc rehome_late_leaves {} {
+    variable touched
+    set block [ord::get_db_block]
+    set taps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      set root [tree_root $net]
+      if {$driver eq "" || $root eq "" || ![clock_cell [$driver getInst]]} {
+        continue
+      }
+      # Neither the SRAMs' and tiles' own clock nets nor leaf nets are taps,
+      # so that no leaf hangs on another.
+      if {[string match *_clock_buffer_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set register_loads 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+          incr register_loads
+        }
+      }
+      if {$register_loads} {
+        continue
+      }
+      dict lappend taps $root $net
+    }
+    set leaves {}
+    foreach item [port_outliers] {
+      lassign $item pin offset
+      set driver [driver_of $pin]
+      if {$offset > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        dict lappend leaves [$driver getName] $offset
+      }
+    }
+    set moved 0
+    dict for {name offsets} $leaves {
+      set leaf [$block findInst $name]
+      set input [$leaf findITerm A]
+      set hung [$input getNet]
+      set output [[$leaf findITerm Y] getNet]
+      set root [tree_root $hung]
+      if {$root eq "" || ![dict exists $taps $root]} {
+        continue
+      }
+      set excess [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set target [expr {[arrival [driver_iterm $hung]] - $excess}]
+      set best $hung
+      set best_error [expr {abs($excess)}]
+      foreach net [dict get $taps $root] {
+        if {$net eq $hung || $net eq $output} {
+          continue
+        }
+        set error [expr {abs([arrival [driver_iterm $net]] - $target)}]
+        if {$error < $best_error - 5} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best eq $hung} {
+        continue
+      }
+      $input disconnect
+      $input connect $best
+      dict set touched [$hung getName] 1
+      dict set touched [$best getName] 1
+      puts [format "eco_clock: %s from %s to %s, its %d port registers %+.1f ps from the mean, about %+.1f ps on the new tap" \
+        $name [$hung getName] [$best getName] [llength $offsets] $excess [expr {[arrival [driver_iterm $best]] - $target}]]
+      incr moved
+    }
+    puts "eco_clock: $moved late leaves moved to earlier nets of their tree"
   }
 
   # Tree buffers whose load pins exceed the input limit, with their loads' centre
@@ -423,17 +595,20 @@ namespace eval eco_clock {
     move_far_drivers
     rehome
     split_slow
+    delay_early_leaves
+    rehome_late_leaves
 
-    # Move the leaves of port registers outside the limit by flavor
-    # A late register's leaf driver goes to SLVT, an early one's to RVT.
+    # Move the leaves of late port registers by flavor
+    # An early register's leaf already has its delay buffer, and the timing of
+    # its input net, now without parasitics, reads early until it is routed.
     set swapped 0
     foreach item [port_outliers] {
       lassign $item pin offset
       set driver [driver_of $pin]
-      if {$driver eq "" || ![clock_cell $driver]} {
+      if {$offset < 0 || $driver eq "" || ![clock_cell $driver]} {
         continue
       }
-      incr swapped [replace $driver [flavor [[$driver getMaster] getName] [expr {$offset > 0 ? "SL" : "R"}]]]
+      incr swapped [replace $driver [flavor [[$driver getMaster] getName] SL]]
     }
     puts "eco_clock: $swapped leaf drivers of port registers swapped"
 

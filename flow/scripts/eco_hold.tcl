@@ -72,25 +72,22 @@ if {$clock_repairs > 0} {
   eco_clock::repair
 }
 
-# Repair slew with buffers, and hold with delay cells, on the global route's wires
-# The delay cells are freed only after the slew repair.
+# Repair slew with buffers on the global route's wires
 if {$slews > 0} {
   repair_design -slew_margin 10
 }
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-if {$misses > 0} {
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
-}
 
-# Put delay cells in front of the endpoints that the repair left
-# The repair can leave endpoints under the margin that it tries again and again
-# (RSZ-0064), among them tile outputs into the converter with 750 ps of setup
-# to spare (run 026). A delay cell, which costs up to 60 ps of setup at SS, goes
-# on the load pin nearest the endpoint along the short path whose setup slack
-# is over 100 ps. The paths' pins are named before any slack is read, since
-# reading one frees the paths found.
+# Put delay cells in front of the endpoints under the hold margin
+# The installed tools' hold repair does not end once it stops gaining (runs 037
+# and 038), and before that it left endpoints under the margin that it tried
+# again and again (RSZ-0064), among them tile outputs into the converter with
+# 750 ps of setup to spare (run 026). A delay cell, which costs up to 60 ps of
+# setup at SS, goes on the load pin nearest the endpoint along the short path
+# whose setup slack is over 100 ps. The paths' pins are named before any slack
+# is read, since reading one frees the paths found.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 set mended 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set short_paths {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     set names {}
