@@ -28,6 +28,7 @@ foreach {delay kind} {max setup min hold} {
   }
   puts [format "reset_timing: %s worst %s slack %.1f ps at %s" $corner $kind {*}[lindex [lsort -real -index 0 $worst] 0]]
 }
+puts [format "reset_timing: %s total negative setup slack %.1f ps" $corner [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
 # Report the slack of the ports that the core reset gates
 foreach port {cmd_ready rf0_req rf1_req} {

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off: its layout run (run 038) had passed the global route and its repair and was in detailed routing when this commit was made.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off: its layout run (run 039) had passed the global route and its repair and was in detailed routing when this commit was made.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -14,22 +14,28 @@ Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF i
 
 These changes are in `rtl/`, `tb/`, `tests/scan/` and `constraints/`. They were first made as a functional ECO on release 1.0's routed top, but release 1.0's final top database is kept nowhere and the installed tools do not rebuild it (run 037), so the top is implemented anew. The ECO's patches, scripts, make targets (`flow/eco.mk`) and sign-off configuration with its `[frozen]` table stay in the tree, outside the build and CI, and run at commit ba0f210. Release 1.0 builds at commit a92e03f with `make release`. The tile's views still equal release 1.0's (`make tile-views` against `flow/shf_tile/views.sha256`).
 
-The new top's flow differs from release 1.0's in two steps. Before the clock tree, each clock gate's registers are kept on one side of the tile row and the gate is placed at their median. Placement had left a few of the converter's and the operand register's registers beside the spine, the tree builder rooted the converter's gated branch inside the tile row, and on the global route one of its nets reached the converter's leaf buffers 112 ps late at FF with 339 ps of slew. Its registers then missed hold against the tiles by 49 ps, and those were the endpoints at which the global route's hold repair stalled in run 037. On the global route, hold is now repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it: on run 038's tree it stalled again, at scan inputs of a cluster at the west edge (runs/038).
+The new top's flow differs from release 1.0's in four steps.
 
-On the global route of run 038, after its repair and before detailed routing, the flow's own timing in the functional mode (global-route parasitics, not sign-off) read:
+- Before the clock tree, each clock gate's registers are kept on one side of the tile row and the gate is placed at their median. Placement had left a few of the converter's and the operand register's registers beside the spine, the tree builder rooted the converter's gated branch inside the tile row, and on the global route its registers missed hold against the tiles by 49 ps (run 037).
+- On the global route, the branches that the balance leaves more than 20 ps off the mean move to taps chosen by routing and timing each candidate (`flow/dibbler_shf/route_taps.tcl`). The balance counts no wire from a tap, and left the west corner, with the core reset synchronizer, 48 to 94 ps late (runs 038 and 039).
+- On the global route, hold is repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it (runs 037 and 038). The cell ECO after routing repairs hold the same way.
+- The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f, not yet run on a routed release 1.1 top).
+
+On the global route of run 039, after its repair and before detailed routing, the flow's own timing in the functional mode (global-route parasitics, the committed constraints read again on them; not sign-off) read:
 
 | Item | SS | FF |
 |---|---|---|
-| worst setup slack, and the paths under 0 | -19.7 ps, the upper operand gate's enable from the core reset synchronizer; -5.9 to -4.4 ps on `opd_last`, `opd_tag` and `opd_index` | +105.1 ps |
-| worst hold slack | +17.5 ps | +8.9 ps |
-| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +45.6, +34.5, +30.4 ps | +181.9, +224.9, +224.0 ps |
-| `rst_n` into the core's synchronizer, against 300 ps from the pin | +166.5 ps | +220.4 ps |
-| `ring_rst_n` into the core, against 400 ps | +86.4 ps | +209.4 ps |
-| clock at the core reset synchronizer, and the registers' mean | 660 to 750 ps, mean 601 ps | 439 to 500 ps, mean 397 ps |
+| worst setup slack | -1.8 ps (`opd_last`) | +113.7 ps |
+| worst hold slack | +18.4 ps | +2.7 ps |
+| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +134.8, +145.3, +141.1 ps | +249.8, +294.1, +293.9 ps |
+| `rst_n` into the core's synchronizer, against 300 ps from the pin | +166.2 ps | +219.9 ps |
+| `ring_rst_n` into the core, against 400 ps | +83.4 ps | +209.4 ps |
+| clock at the core reset synchronizer (early to late), and the registers' mean | 549 to 623 ps, mean 638.5 ps | 360 to 409 ps, mean 421.5 ps |
+| port registers on `clk` more than 50 ps from the mean | 44 (-51.8 to +59.8 ps) | 11 (up to +53.1 ps) |
 
-The core reset synchronizer, which now launches `cmd_ready` and both requests, sits in a cluster at the west edge whose clock the balance on the global route leaves 48 to 94 ps after the mean. Sign-off holds port registers to 50 ps from the mean, so this is the main risk left for sign-off, beside the setup paths above (runs/038).
+The port registers still outside 50 ps lie under three early leaves of the read port's capture branch and two late leaves, one of them the operand port's tag registers'. Sign-off holds port registers to 50 ps from the mean at every corner, so they are the main risk left for sign-off. Whether the cell ECO's new clock steps bring them in is not yet known (runs/039).
 
-Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machine of runs 037 and 038 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours.
+Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machine of runs 037 to 039 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -37,7 +43,7 @@ Release 1.0 was rebuilt from an empty build folder by `make release` in run 031,
 
 Figures are from sign-off runs on the files of the commit named, recorded in `runs/` and `runs/signoff.csv`, unless the row says otherwise. Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates. The tile is the same in both releases. The layout picture is release 1.0's top (run 030).
 
-| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (run 038) | State |
+| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (run 039) | State |
 |---|---|---|---|---|
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed), runs/031 | the same tile | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1, runs/026 | 512 x 320 um, 1.600:1 (`check-floorplan-top` on the placement) | met |
@@ -47,13 +53,13 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passes | the same tile | met |
-| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | -19.7 ps at SS on the global route (flow's estimate, before detailed routing and the cell ECO) | open |
+| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | -1.8 ps at SS on the global route (flow's estimate, before detailed routing and the cell ECO) | open |
 | Shift mode, top | 100 MHz | met at every corner, runs/031 | not measured | open |
-| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +17.5 ps (SS), +8.9 ps (FF) in func on the global route (flow's estimate) | open |
-| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +45.6, +34.5, +30.4 ps at SS on the global route (flow's estimate) | open |
-| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +166.5 ps at SS, +220.4 ps at FF on the global route (flow's estimate) | open |
-| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +86.4 ps at SS on the global route (flow's estimate) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | not measured | open |
+| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +18.4 ps (SS), +2.7 ps (FF) in func on the global route (flow's estimate) | open |
+| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +134.8, +145.3, +141.1 ps at SS on the global route (flow's estimate) | open |
+| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +166.2 ps at SS, +219.9 ps at FF on the global route (flow's estimate) | open |
+| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +83.4 ps at SS on the global route (flow's estimate) | open |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -51.8 to +59.8 ps of the mean at SS on the global route, 44 beyond 50 ps (flow's estimate); slew not measured | open |
 | Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | not run | open |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
 | Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
