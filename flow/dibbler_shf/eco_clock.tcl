@@ -181,6 +181,17 @@ namespace eval eco_clock {
     return [expr {[get_property $pin arrival_max_rise] * 1.0}]
   }
 
+  # Buffers tried as clock delays
+  proc delay_candidates {} {
+    set found {}
+    foreach size {2 3 4 6f} {
+      foreach vt {L R} {
+        lappend found BUFx${size}_ASAP7_75t_$vt
+      }
+    }
+    return $found
+  }
+
   # Tile clock pins more than the tolerance before the mean of the other
   # tiles' pins, as {pin target}
   proc early_tiles {} {
@@ -214,12 +225,7 @@ namespace eval eco_clock {
   proc delay_tiles {} {
     variable touched
     set block [ord::get_db_block]
-    set candidates {}
-    foreach size {2 3 4 6f} {
-      foreach vt {L R} {
-        lappend candidates BUFx${size}_ASAP7_75t_$vt
-      }
-    }
+    set candidates [delay_candidates]
     set index 0
     foreach item [early_tiles] {
       lassign $item pin_iterm target
@@ -276,12 +282,7 @@ namespace eval eco_clock {
     variable port_limit
     variable touched
     set block [ord::get_db_block]
-    set candidates {}
-    foreach size {2 3 4 6f} {
-      foreach vt {L R} {
-        lappend candidates BUFx${size}_ASAP7_75t_$vt
-      }
-    }
+    set candidates [delay_candidates]
     set leaves {}
     foreach item [port_outliers] {
       lassign $item pin offset
