@@ -2,17 +2,23 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MEASURE_ODB) $::env(MEASURE_SDC)
-if {[info exists ::env(MEASURE_SPEF)]} {
-  read_spef $::env(MEASURE_SPEF)
-} else {
-  estimate_parasitics -global_routing
+proc read_wires {} {
+  if {[info exists ::env(MEASURE_SPEF)]} {
+    read_spef $::env(MEASURE_SPEF)
+  } else {
+    estimate_parasitics -global_routing
+  }
 }
+read_wires
 
 # Read the constraints again on these wires, so that the port budgets count
 # from the mean arrival that they give, as in sign-off
+# The wires are read once more after them, because a port load set after
+# the wires is timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+read_wires
 set corner [lindex $::env(CORNERS) 0]
 set limit_ps 50.0
 
