@@ -90,6 +90,54 @@ What is left at the port registers are leaves inside two gated branches whose me
 
 The operand leaf drives ``opd_tag``, ``opd_index`` and ``opd_last``, which the clock tree step moved to the north side of the tile row. They sit at x = 259 to 266 um, about 100 um west of the rest of their branch, behind a repair buffer at (354.3, 315.1) um whose net reaches the leaf's input at 649.7 ps. Commit 9cb118f gives the top's cell ECO two clock steps for such leaves: a delay buffer for an early one and an earlier tap of its own tree for a late one.
 
+Detailed routing
+----------------
+
+``make top-route`` (12 threads) routed the global route clean in 1 hour 43 minutes, with a peak of 28.4 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17785.     (iterations 0 to 6: 17785, 3143, 2111, 63, 15, 12, 12, 0)
+   [INFO DRT-0267] cpu time = 17:39:07, elapsed time = 01:42:46, memory = 24018.87 (MB), peak = 28444.50 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The same script on ``5_route.odb``, with its wires extracted (``flow/scripts/eco_extract.tcl``) and read for the one corner loaded, gives the state that the cell ECO starts from. These are the flow's extraction and constraints, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - SS
+     - FF
+   * - worst setup slack
+     - -39.6 ps (``opd_index[1]``), total -152.5 ps
+     - +75.9 ps
+   * - worst hold slack
+     - +6.4 ps
+     - -6.6 ps (an SRAM's ``wd_in``)
+   * - ``cmd_ready``, ``rf0_req``, ``rf1_req``
+     - +154.7, +193.9, +188.3 ps
+     - +280.2, +329.8, +328.3 ps
+   * - ``rst_n`` into ``u_core_reset_sync``, 300 ps bound
+     - +203.2 ps (data 60.2 ps)
+     - +247.4 ps (data 35.8 ps)
+   * - ``ring_rst_n`` into ``u_ring_reset_seen_sync``, 400 ps bound
+     - +133.1 ps
+     - +240.2 ps
+   * - clock at the core reset synchronizer, early to late
+     - 477.4 to 543.6 ps
+     - 315.2 to 359.8 ps
+   * - mean late arrival of the registers on ``clk``
+     - 562.0 ps
+     - 373.8 ps
+   * - port registers on ``clk`` more than 50 ps from the mean
+     - 204, from -61.7 to +47.7 ps
+     - 0, from -46.8 to +40.6 ps
+
+Routing brought the clock in by 76 ps at SS against the global route's estimate, and it brought in the read port's capture branch more than the rest: 17 of its leaves are now 50 to 62 ps early at SS. The operand tag registers' leaf is at +47.7 ps, and its registers start the worst setup paths, to ``opd_index`` and ``opd_tag``.
+
 Run 038's routed top
 --------------------
 
@@ -98,5 +146,5 @@ Run 038's own global route was routed in detail beside this run's balance, on 12
 Open
 ----
 
-- Detailed routing, the cell ECO with its new clock steps, the final report, sign-off with ``--record`` and then ``--release``, the own checks and the hand-off views.
+- The cell ECO with its new clock steps, the final report, sign-off with ``--record`` and then ``--release``, the own checks and the hand-off views.
 - The interface's sampling windows for both reset pins, and the run record's reset delays, clock arrivals and port slacks, are to come from the signed-off layout.

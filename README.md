@@ -21,19 +21,19 @@ The new top's flow differs from release 1.0's in four steps.
 - On the global route, hold is repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it (runs 037 and 038). The cell ECO after routing repairs hold the same way.
 - The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f, not yet run on a routed release 1.1 top).
 
-On the global route of run 039, after its repair and before detailed routing, the flow's own timing in the functional mode (global-route parasitics, the committed constraints read again on them; not sign-off) read:
+After detailed routing in run 039 (0 violations) and before the cell ECO, the flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them; not sign-off) read:
 
 | Item | SS | FF |
 |---|---|---|
-| worst setup slack | -1.8 ps (`opd_last`) | +113.7 ps |
-| worst hold slack | +18.4 ps | +2.7 ps |
-| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +134.8, +145.3, +141.1 ps | +249.8, +294.1, +293.9 ps |
-| `rst_n` into the core's synchronizer, against 300 ps from the pin | +166.2 ps | +219.9 ps |
-| `ring_rst_n` into the core, against 400 ps | +83.4 ps | +209.4 ps |
-| clock at the core reset synchronizer (early to late), and the registers' mean | 549 to 623 ps, mean 638.5 ps | 360 to 409 ps, mean 421.5 ps |
-| port registers on `clk` more than 50 ps from the mean | 44 (-51.8 to +59.8 ps) | 11 (up to +53.1 ps) |
+| worst setup slack | -39.6 ps (`opd_index[1]`), total -152.5 ps | +75.9 ps |
+| worst hold slack | +6.4 ps | -6.6 ps |
+| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +154.7, +193.9, +188.3 ps | +280.2, +329.8, +328.3 ps |
+| `rst_n` into the core's synchronizer, against 300 ps from the pin | +203.2 ps | +247.4 ps |
+| `ring_rst_n` into the core, against 400 ps | +133.1 ps | +240.2 ps |
+| clock at the core reset synchronizer (early to late), and the registers' mean | 477 to 544 ps, mean 562.0 ps | 315 to 360 ps, mean 373.8 ps |
+| port registers on `clk` more than 50 ps from the mean | 204 (-61.7 to +47.7 ps) | 0 (-46.8 to +40.6 ps) |
 
-The port registers still outside 50 ps lie under three early leaves of the read port's capture branch and two late leaves, one of them the operand port's tag registers'. Sign-off holds port registers to 50 ps from the mean at every corner, so they are the main risk left for sign-off. Whether the cell ECO's new clock steps bring them in is not yet known (runs/039).
+The port registers outside 50 ps at SS are the read port's capture registers under 17 early leaves of their gated branch. The worst setup paths start at the operand port's tag registers, whose leaf is 47.7 ps late. Sign-off holds port registers to 50 ps from the mean at every corner, so these are the main risk left for sign-off, and the cell ECO's new clock steps are aimed at both (runs/039).
 
 Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machine of runs 037 to 039 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours.
 
@@ -53,14 +53,14 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passes | the same tile | met |
-| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | -1.8 ps at SS on the global route (flow's estimate, before detailed routing and the cell ECO) | open |
+| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | -39.6 ps at SS after detailed routing (flow's extraction, before the cell ECO) | open |
 | Shift mode, top | 100 MHz | met at every corner, runs/031 | not measured | open |
-| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +18.4 ps (SS), +2.7 ps (FF) in func on the global route (flow's estimate) | open |
-| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +134.8, +145.3, +141.1 ps at SS on the global route (flow's estimate) | open |
-| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +166.2 ps at SS, +219.9 ps at FF on the global route (flow's estimate) | open |
-| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +83.4 ps at SS on the global route (flow's estimate) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -51.8 to +59.8 ps of the mean at SS on the global route, 44 beyond 50 ps (flow's estimate); slew not measured | open |
-| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | not run | open |
+| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +6.4 ps (SS), -6.6 ps (FF) in func after detailed routing (flow's extraction, before the cell ECO) | open |
+| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +154.7, +193.9, +188.3 ps at SS after detailed routing (flow's extraction) | open |
+| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after detailed routing (flow's extraction) | open |
+| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +133.1 ps at SS after detailed routing (flow's extraction) | open |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -61.7 to +47.7 ps of the mean at SS after detailed routing, 204 beyond 50 ps (flow's extraction, before the cell ECO); slew not measured | open |
+| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations (the router's own count); sign-off not run | open |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
 | Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
 | Power at the workload (TT) | | tile 5.35 mW, block 165.3 mW | not run | estimate |
@@ -121,4 +121,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 1394 s at commit b0f36ce, while the top's detailed routing ran beside it on the same machine (1050 s at 5e7262e beside its global routing). `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 1210 s at commit 0edb71e, while the top's detailed routing ran beside it on the same machine. `.ci/run` installs what it needs and calls it.
