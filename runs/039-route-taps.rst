@@ -138,6 +138,27 @@ The same script on ``5_route.odb``, with its wires extracted (``flow/scripts/eco
 
 Routing brought the clock in by 76 ps at SS against the global route's estimate, and it brought in the read port's capture branch more than the rest: 17 of its leaves are now 50 to 62 ps early at SS. The operand tag registers' leaf is at +47.7 ps, and its registers start the worst setup paths, to ``opd_index`` and ``opd_tag``.
 
+Cell ECO, first pass
+--------------------
+
+``make top-eco`` started from the routed top at 07:22 and ran its first pass (clock steps, slew repair, hold delay cells, incremental routing) in 90 minutes:
+
+.. code-block:: text
+
+   eco_hold: 20 pins over the slew limit, 268 hold endpoints under 15 ps
+   eco_clock: 4757 port registers on clk, mean arrival of clk 562.0 ps, 363 beyond 45 ps
+   eco_clock: clkbuf_leaf_45_u_rf_capture.port1_clk delayed by BUFx4_ASAP7_75t_R, its 16 port registers about -32.5 ps from the mean
+   eco_clock: clkbuf_leaf_37_u_operand_out.u_upper_gate.gated_clk from net27049 to clknet_1_1_0_u_operand_out.u_upper_gate.gated_clk,
+              its 11 port registers +46.2 ps from the mean, about -10.7 ps on the new tap
+   eco_hold: round 1, 220 endpoints under 15 ps, 220 delay cells to add
+   eco_hold: round 2, 2 endpoints under 15 ps, 2 delay cells to add
+   eco_hold: 300 cells added or resized
+   eco_hold: 2950 cells beside them, 4430 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 0: 7659)
+   eco_hold: 2 pins over the slew limit left
+
+The step delayed 27 leaves of the read port's capture branch, each by BUFx4 RVT, to about -12 to -33 ps from the mean by its estimate, and moved the operand tag registers' leaf. The flow-mode count of 4,757 port registers includes the scan paths. Its incremental detailed routing took 81 minutes, because the nets of the cells beside the changed ones are routed again too. The shift-mode pass added one delay cell and was routing its 54 nets when the run was stopped for this record's commit, at 09:10, so the threshold swaps, the final report and sign-off have not run.
+
 Run 038's routed top
 --------------------
 

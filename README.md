@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off: its layout run (run 039) had passed the global route and its repair and was in detailed routing when this commit was made.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off: its layout run (run 039) is routed clean, and its cell ECO had finished its first pass and was in its shift-mode pass when this commit was made.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -121,4 +121,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 1210 s at commit 0edb71e, while the top's detailed routing ran beside it on the same machine. `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 1036 s at commit 71343dc, while the top's cell ECO ran beside it on the same machine (1210 s at 0edb71e beside its detailed routing). `.ci/run` installs what it needs and calls it.
