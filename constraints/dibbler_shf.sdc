@@ -129,9 +129,10 @@ if {$mode ne "shift"} {
   # rst_n reaches the core reset synchronizer and the scan bypass beside it.
   # Its bound counts from the clk pin's edge, not from the mean arrival, which
   # lies about as late as the synchronizer's own clock and would leave the path
-  # nothing. The clock reaches the synchronizer at least 0.38 ns after the pin,
-  # so with 300 ps the core never samples rst_n before the clk edge at the pins,
-  # as the interface's cycle figures require.
+  # nothing. The interface's cycle figures hold only while this delay is shorter
+  # than the clock's own arrival at the synchronizer after the clk pin. The bound
+  # ignores clock latency, so it does not check that. Section Resets of the
+  # interface gives both figures at each corner.
   set_input_delay -clock clk 0 [get_ports rst_n]
   set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n]
   # No hold check on rst_n, which the core reset synchronizer samples asynchronously.
@@ -139,9 +140,9 @@ if {$mode ne "shift"} {
   # ring_rst_n reaches the ring reset synchronizer, bounded to one ring period,
   # and the core through a synchronizer on clk and the scan bypass beside it.
   # Every path into the core is bounded to 400 ps, counted like the input delay
-  # from ring_clk's mean arrival. The clock reaches the core's synchronizer at
-  # least 0.38 ns after the clk pin, so the core never samples ring_rst_n before
-  # the clk edge at the pins, as the interface's cycle figures require.
+  # from ring_clk's mean arrival. As for rst_n, the cycle figures hold only
+  # while this delay is shorter than clk's arrival at the core's synchronizer,
+  # which section Resets of the interface gives at each corner.
   set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
   set_max_delay 400 -ignore_clock_latency -from [get_ports ring_rst_n]
   set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] \
