@@ -97,7 +97,7 @@ Detailed routing
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 17785.     (iterations 0 to 6: 17785, 3143, 2111, 63, 15, 12, 12, 0)
+   [INFO DRT-0199]   Number of violations = 17785.     (iterations 0 to 7: 17785, 3143, 2111, 63, 15, 12, 12, 0)
    [INFO DRT-0267] cpu time = 17:39:07, elapsed time = 01:42:46, memory = 24018.87 (MB), peak = 28444.50 (MB)
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.

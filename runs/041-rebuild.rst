@@ -1,0 +1,96 @@
+041 Release 1.1 rebuilt from an empty build folder
+==================================================
+
+Run 039's build folder was not kept on the machine that followed it, so neither its routed top nor its cell ECO's database was left to go on from. ``make release`` was started at 22:20 in a clone at commit 5cbc627, with ``build/`` linked to an empty folder, on 15 cores and 47 GB. Commit 628a9b8, which changes only comments in ``constraints/dibbler_shf.sdc``, was made at 22:20:41, before top synthesis read that file at 22:30, and no tile stage reads it. Every stage of this run therefore ran on the files of commit 628a9b8.
+
+Steps
+-----
+
+.. code-block:: text
+
+   signoff: tile-abstract started 22:20:00
+   signoff: tile-abstract passed 22:30:15
+   signoff: top-place started 22:30:15
+   signoff: tile-final started 22:30:15
+   signoff: top-place passed 22:54:59
+   signoff: tile-final passed 23:59:40
+   signoff: signoff-tile started 23:59:40
+   signoff: top-final started 23:59:40
+   signoff: handoff-tile started 23:59:40
+   signoff: tile-views started 23:59:40
+   signoff: tile-views passed 23:59:47
+   signoff: handoff-tile passed 00:11:47
+   signoff: signoff-tile passed 00:13:05
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - This run
+     - Run 031
+   * - tile to its early views (8 threads)
+     - 10.3 min
+     - 6.5 min
+   * - top synthesis and placement, beside the tile (12 threads)
+     - 24.7 min
+     - 15 min
+   * - tile routing to its final views (8 threads)
+     - 89.4 min
+     - 39.5 min
+   * - tile sign-off with ``--release`` (8 jobs), beside the top's clock tree
+     - 13.4 min
+     - 7 min
+   * - top clock tree and repair
+     - 14.6 min
+     - 7 min
+   * - top balance on a global route, with ``route_taps.tcl``
+     - 47 min
+     - 6.5 min (no taps step)
+   * - top global routing, repair and hold delay cells
+     - 27 min
+     - 73 min
+
+Tile
+----
+
+The tile signed off with the release bars, with the same figures as release 1.0, and its views equal the manifest of release 1.0's rebuilt views:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_fragment=4 bench_latency_cycles=7 synth_cells=30817 die_area_um2=6055 ... setup_slack_ns=0.10133 hold_slack_ns=0.005123
+   SIGNOFF PASS shf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   view_manifest: PASS, 7 views of build/views equal flow/shf_tile/views.sha256
+   handoff: every view in build/handoff/shf_tile reads back
+
+Top
+---
+
+The top repeats run 039 exactly up to where this record ends, as the pinned thread counts should give. The balance's first taps pass and the hold delay cells on the global route read as in run 039:
+
+.. code-block:: text
+
+   route_taps: pass 1, 12 groups beyond 20 ps of the mean 639.8 ps, 641.6 ps beyond in all
+   route_taps: pass 2, 10 groups beyond 20 ps of the mean 638.3 ps, 78.3 ps beyond in all
+   hold_mend: round 1, 1001 hold endpoints under the margin, worst -25.9 ps
+   hold_mend: 1260 delay cells at hold endpoints
+   [INFO DRT-0199]   Number of violations = 17785.     (detailed routing, iteration 0)
+
+The timing figures of run 039's global route and routed top therefore stand for this run too, and were not read again.
+
+Detailed routing took 1 hour 35 minutes on 12 threads (run 039: 1 hour 43 minutes), with a peak of 28.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.     (iterations 0 to 7: 17785, 3143, 2111, 63, 15, 12, 12, 0)
+   [INFO DRT-0267] cpu time = 16:30:01, elapsed time = 01:34:52, memory = 24601.96 (MB), peak = 28627.38 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The top was routed at 03:07, 4 hours 47 minutes after the start, and its cell ECO started then.
+
+Open
+----
+
+- The cell ECO, the final report and GDS, the top's sign-off with ``--release``, the own checks and the top's hand-off views.
+- The run record's reset delays, clock arrivals and port slacks, and the interface's sampling windows for both reset pins, are to come from the top's sign-off.

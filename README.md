@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off: its layout run (run 039) is routed clean, and its cell ECO had finished its first pass and was in its shift-mode pass when this commit was made.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Its layout was rebuilt from an empty build folder at commit 628a9b8 (run 041), which repeats run 039 exactly: the tile signs off with `--release`, the top is routed clean, and the top's cell ECO was in its first pass when this commit was made. No release 1.1 cell ECO has finished, and the top's final layout, sign-off, own checks and hand-off views have not run.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -21,7 +21,7 @@ The new top's flow differs from release 1.0's in four steps.
 - On the global route, hold is repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it (runs 037 and 038). The cell ECO after routing repairs hold the same way.
 - The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f, not yet run on a routed release 1.1 top).
 
-After detailed routing in run 039 (0 violations) and before the cell ECO, the flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them; not sign-off) read:
+After detailed routing in run 039 (0 violations, repeated exactly by run 041) and before the cell ECO, the flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them; not sign-off) read:
 
 | Item | SS | FF |
 |---|---|---|
@@ -35,7 +35,7 @@ After detailed routing in run 039 (0 violations) and before the cell ECO, the fl
 
 The port registers outside 50 ps at SS are the read port's capture registers under 17 early leaves of their gated branch. The worst setup paths start at the operand port's tag registers, whose leaf is 47.7 ps late. Sign-off holds port registers to 50 ps from the mean at every corner, so these are the main risk left for sign-off, and the cell ECO's new clock steps are aimed at both (runs/039).
 
-Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machine of runs 037 to 039 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours.
+Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machines of runs 037 to 041 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours. Run 041 reached the routed top in 4 hours 47 minutes.
 
 ![routed top: eight tiles in one row, the two SRAM blocks below them, the monitor keep-out at the west edge, under the M7 straps](runs/top_small.png)
 
@@ -43,11 +43,11 @@ Release 1.0 was rebuilt from an empty build folder by `make release` in run 031,
 
 Figures are from sign-off runs on the files of the commit named, recorded in `runs/` and `runs/signoff.csv`, unless the row says otherwise. Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates. The tile is the same in both releases. The layout picture is release 1.0's top (run 030).
 
-| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (run 039) | State |
+| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (runs 039 and 041) | State |
 |---|---|---|---|---|
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed), runs/031 | the same tile | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1, runs/026 | 512 x 320 um, 1.600:1 (`check-floorplan-top` on the placement) | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | the same tile, SIGNOFF PASS with `--release` in run 037 (4b1ae47), views equal to the manifest | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | the same tile, SIGNOFF PASS with `--release` in run 041 (628a9b8), views equal to the manifest | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | not run | open: the layout has not reached sign-off |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack, runs/031 | the same tile | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
