@@ -67,6 +67,35 @@ foreach {port sync} {
   report_checks -from [get_ports $port] -to [get_pins [get_full_name $cell]/D] -path_delay min_max -format full_clock
 }
 
+# Report each reset pin at every cell that it reaches through buffers,
+# the scan bypass beside each synchronizer among them
+# Only late arrivals are kept, because the hold false path on both pins
+# leaves their early arrivals untimed.
+proc reset_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend loads {*}[reset_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+foreach port {rst_n ring_rst_n} {
+  set loads [reset_loads [get_nets $port]]
+  if {![llength $loads]} {
+    error "reset_timing: $port reaches no cell"
+  }
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    puts [format "reset_timing: %s %s at %s (%s), late arrival %.1f ps falling, %.1f ps rising" $corner $port \
+      [get_full_name $pin] [get_name [get_lib_cells -of_objects $cell]] \
+      [get_property $pin arrival_max_fall] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # Collect the registers on clk and their mean clock arrival
 set registers {}
 set clk_cells {}
