@@ -87,6 +87,17 @@ Detailed routing took 1 hour 35 minutes on 12 threads (run 039: 1 hour 43 minute
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
 
+``scripts/reset_timing.tcl`` (commit bb2d3b9) was run on ``5_route.odb`` with the wires that the cell ECO's first step extracted from it, one corner in each session, in the functional mode. It gives run 039's figures for the routed top to the tenth of a picosecond (worst setup -39.6 ps at ``opd_index[1]`` at SS, worst hold -6.6 ps at FF, ``cmd_ready``, ``rf0_req`` and ``rf1_req`` at +154.7, +193.9 and +188.3 ps at SS). The script now also gives each reset pin's late arrival at every cell that it reaches through buffers. Each pin reaches its synchronizers' first stage and the scan bypass beside them at the same time, within 0.1 ps:
+
+.. code-block:: text
+
+   reset_timing: slow rst_n at u_core_reset_sync.u_sync.stage1_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L), late arrival 57.1 ps falling, 60.2 ps rising
+   reset_timing: slow rst_n at _41332_/B (NOR2x1_ASAP7_75t_R), late arrival 57.1 ps falling, 60.2 ps rising
+   reset_timing: slow ring_rst_n at u_ring_reset_seen_sync.u_sync.stage1_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L), late arrival 243.5 ps falling, 241.2 ps rising
+   reset_timing: slow ring_rst_n at _41680_/A (NOR2x1_ASAP7_75t_R), late arrival 243.5 ps falling, 241.2 ps rising
+
+At FF, read by a version of the script that also printed the early arrivals (untimed, since both pins' hold checks are false paths), ``rst_n`` reaches the bypass 35.4 ps falling and 35.9 ps rising after the pin, and ``ring_rst_n`` 149.9 and 146.3 ps. On these wires ``clk`` reaches the core reset synchronizer 315.2 to 359.8 ps after the pin at FF and 477.4 to 543.6 ps at SS, so both pins arrive well before it at both corners. These are the flow's figures before the cell ECO, not sign-off's.
+
 The top was routed at 03:07, 4 hours 47 minutes after the start, and its cell ECO started then.
 
 Open
