@@ -98,10 +98,50 @@ Detailed routing took 1 hour 35 minutes on 12 threads (run 039: 1 hour 43 minute
 
 At FF, read by a version of the script that also printed the early arrivals (untimed, since both pins' hold checks are false paths), ``rst_n`` reaches the bypass 35.4 ps falling and 35.9 ps rising after the pin, and ``ring_rst_n`` 149.9 and 146.3 ps. On these wires ``clk`` reaches the core reset synchronizer 315.2 to 359.8 ps after the pin at FF and 477.4 to 543.6 ps at SS, so both pins arrive well before it at both corners. These are the flow's figures before the cell ECO, not sign-off's.
 
-The top was routed at 03:07, 4 hours 47 minutes after the start, and its cell ECO started then.
+The top was routed at 03:07, 4 hours 47 minutes after the start.
+
+Cell ECO, first pass
+--------------------
+
+The first pass ran from 03:07 to 04:34 (86 minutes), with the same steps and counts as in run 039: 27 leaves of the read port's capture branch delayed by BUFx4 RVT, the operand tag registers' leaf moved to an earlier tap, 300 cells added or resized, and 4,430 nets routed again to 0 violations, with a peak of 30.2 GB:
+
+.. code-block:: text
+
+   eco_clock: 4757 port registers on clk, mean arrival of clk 562.0 ps, 363 beyond 45 ps
+   eco_clock: 4757 port registers on clk, mean arrival of clk 563.1 ps, 102 beyond 45 ps
+   eco_hold: 300 cells added or resized
+   eco_hold: 2950 cells beside them, 4430 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.     (iterations 0 to 6: 7659, 678, 468, 15, 2, 2, 0)
+   eco_hold: 2 pins over the slew limit left
+
+``scripts/reset_timing.tcl`` on its database, with the wires that the shift-mode pass extracted from it, one corner in each session:
+
+.. code-block:: text
+
+   reset_timing: slow worst setup slack 11.3 ps at opd_tag[6]
+   reset_timing: slow worst hold slack 12.9 ps at u_rf_capture.port1_data[948]$_DFF_P_/SI
+   reset_timing: slow cmd_ready slack 153.2 ps from u_cmd_queue.cmd_ready_q$_SDFF_PN0_/QN
+   reset_timing: slow rf0_req slack 198.2 ps from u_core_reset_sync.u_sync.sync_out$_DFF_P_/QN
+   reset_timing: slow rf1_req slack 192.7 ps from u_core_reset_sync.u_sync.sync_out$_DFF_P_/QN
+   reset_timing: slow rst_n to u_core_reset_sync.u_sync.stage1_q$_DFF_P_ slack 203.2 ps, arrival 60.2 ps, required 263.4 ps, clock 477.2 to 543.4 ps
+   reset_timing: slow ring_rst_n to u_ring_reset_seen_sync.u_sync.stage1_q$_DFF_P_ slack 132.9 ps, arrival 241.3 ps, required 374.2 ps, clock 477.6 to 543.9 ps
+   reset_timing: slow 3290 port registers, -54.8 to +43.5 ps from the mean, 63 beyond 50 ps
+   reset_timing:   leaf clknet_leaf_64_u_rf_capture.port1_clk 16 beyond, -51.4 to -50.2 ps
+   reset_timing:   leaf clknet_leaf_62_u_rf_capture.port1_clk 16 beyond, -52.0 to -50.5 ps
+   reset_timing:   leaf clknet_leaf_65_u_rf_capture.port1_clk 14 beyond, -51.5 to -50.1 ps
+   reset_timing:   leaf clknet_leaf_60_u_rf_capture.port1_clk 17 beyond, -54.8 to -53.7 ps
+   reset_timing: fast worst setup slack 130.9 ps at opd_tag[6]
+   reset_timing: fast worst hold slack 1.5 ps at u_rf_capture.port1_data[704]$_DFF_P_/SI
+   reset_timing: fast cmd_ready slack 284.1 ps from u_core_reset_sync.u_sync.sync_out$_DFF_P_/QN
+   reset_timing: fast rst_n to u_core_reset_sync.u_sync.stage1_q$_DFF_P_ slack 247.4 ps, arrival 35.8 ps, required 283.2 ps, clock 315.2 to 359.7 ps
+   reset_timing: fast ring_rst_n to u_ring_reset_seen_sync.u_sync.stage1_q$_DFF_P_ slack 240.2 ps, arrival 150.0 ps, required 390.1 ps, clock 315.6 to 360.3 ps
+   reset_timing: fast 3290 port registers, -38.9 to +39.7 ps from the mean, 0 beyond 50 ps
+
+The clock steps took the operand tag registers from +47.7 ps to within the limit, and setup at SS from -39.6 to +11.3 ps. Hold is met at both corners in the functional mode, at FF by only 1.5 ps, under the pass's own 15 ps margin, on a scan input of the read port's capture registers. Of the 17 leaves that routing had left 50 to 62 ps early, none is now beyond 50 ps. Four other leaves of the same branch (60, 62, 64 and 65) are now 50 to 55 ps early at SS with 63 registers. The ECO left them alone because it judges leaves against its 45 ps limit before any step, and the leaves delayed beside them (59 and 61 among them) and the mean, which rose by 3 ps, moved them after that. On these wires the 4,773 registers on ``clk`` are 565.0 ps from the pin on average at SS. These are the flow's figures and its extraction, not sign-off's. The scan shift mode was not read.
 
 Open
 ----
 
-- The cell ECO, the final report and GDS, the top's sign-off with ``--release``, the own checks and the top's hand-off views.
+- The cell ECO's shift-mode pass and threshold swaps, the final report and GDS, the top's sign-off with ``--release``, the own checks and the top's hand-off views.
+- The four early leaves of the read port's capture branch, 50 to 55 ps before the mean at SS after the first pass. The ECO judges every leaf once, before its first step, and does not judge the leaves again after the steps have moved them.
 - The run record's reset delays, clock arrivals and port slacks, and the interface's sampling windows for both reset pins, are to come from the top's sign-off.

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Its layout was rebuilt from an empty build folder at commit 628a9b8 (run 041), which repeats run 039 exactly: the tile signs off with `--release`, the top is routed clean, and the top's cell ECO was in its first pass when this commit was made. No release 1.1 cell ECO has finished, and the top's final layout, sign-off, own checks and hand-off views have not run.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Its layout was rebuilt from an empty build folder at commit 628a9b8 (run 041), which repeats run 039 exactly: the tile signs off with `--release`, the top is routed clean, and the top's cell ECO had finished its first pass and was in its shift-mode pass when this commit was made. No release 1.1 cell ECO has finished, and the top's final layout, sign-off, own checks and hand-off views have not run.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -19,21 +19,21 @@ The new top's flow differs from release 1.0's in four steps.
 - Before the clock tree, each clock gate's registers are kept on one side of the tile row and the gate is placed at their median. Placement had left a few of the converter's and the operand register's registers beside the spine, the tree builder rooted the converter's gated branch inside the tile row, and on the global route its registers missed hold against the tiles by 49 ps (run 037).
 - On the global route, the branches that the balance leaves more than 20 ps off the mean move to taps chosen by routing and timing each candidate (`flow/dibbler_shf/route_taps.tcl`). The balance counts no wire from a tap, and left the west corner, with the core reset synchronizer, 48 to 94 ps late (runs 038 and 039).
 - On the global route, hold is repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it (runs 037 and 038). The cell ECO after routing repairs hold the same way.
-- The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f, not yet run on a routed release 1.1 top).
+- The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f).
 
-After detailed routing in run 039 (0 violations, repeated exactly by run 041) and before the cell ECO, the flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them; not sign-off) read:
+The flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them by `scripts/reset_timing.tcl`; not sign-off) read as follows on run 041's routed top, which equals run 039's, and after the cell ECO's first pass (clock steps, 300 hold and slew cells, incremental routing with 0 violations):
 
-| Item | SS | FF |
-|---|---|---|
-| worst setup slack | -39.6 ps (`opd_index[1]`), total -152.5 ps | +75.9 ps |
-| worst hold slack | +6.4 ps | -6.6 ps |
-| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +154.7, +193.9, +188.3 ps | +280.2, +329.8, +328.3 ps |
-| `rst_n` into the core's synchronizer, against 300 ps from the pin | +203.2 ps | +247.4 ps |
-| `ring_rst_n` into the core, against 400 ps | +133.1 ps | +240.2 ps |
-| clock at the core reset synchronizer (early to late), and the registers' mean | 477 to 544 ps, mean 562.0 ps | 315 to 360 ps, mean 373.8 ps |
-| port registers on `clk` more than 50 ps from the mean | 204 (-61.7 to +47.7 ps) | 0 (-46.8 to +40.6 ps) |
+| Item | SS, routed | SS, after the first pass | FF, routed | FF, after the first pass |
+|---|---|---|---|---|
+| worst setup slack | -39.6 ps (`opd_index[1]`), total -152.5 ps | +11.3 ps | +75.9 ps | +130.9 ps |
+| worst hold slack | +6.4 ps | +12.9 ps | -6.6 ps | +1.5 ps |
+| `cmd_ready`, `rf0_req`, `rf1_req` against 500, 400 and 400 ps | +154.7, +193.9, +188.3 ps | +153.2, +198.2, +192.7 ps | +280.2, +329.8, +328.3 ps | +284.1, +333.7, +332.2 ps |
+| `rst_n` into the core's synchronizer and its scan bypass, against 300 ps from the pin | +203.2 ps (60.2 ps late arrival) | the same | +247.4 ps (35.9 ps) | the same |
+| `ring_rst_n` into the core, against 400 ps | +133.1 ps | +132.9 ps | +240.2 ps | +240.2 ps |
+| clock at the core reset synchronizer (early to late), and the registers' mean | 477 to 544 ps, mean 562.0 ps | 477 to 543 ps, mean 565.0 ps | 315 to 360 ps, mean 373.8 ps | 315 to 360 ps, mean 375.0 ps |
+| port registers on `clk` more than 50 ps from the mean | 204 (-61.7 to +47.7 ps) | 63 (-54.8 to +43.5 ps) | 0 (-46.8 to +40.6 ps) | 0 (-38.9 to +39.7 ps) |
 
-The port registers outside 50 ps at SS are the read port's capture registers under 17 early leaves of their gated branch. The worst setup paths start at the operand port's tag registers, whose leaf is 47.7 ps late. Sign-off holds port registers to 50 ps from the mean at every corner, so these are the main risk left for sign-off, and the cell ECO's new clock steps are aimed at both (runs/039).
+The first pass met setup and hold at both corners on these wires. The 63 port registers still outside 50 ps at SS are the read port's capture registers under four leaves of its gated branch that the ECO did not delay, because they lay within its 45 ps limit before the leaves beside them were delayed. Sign-off holds port registers to 50 ps from the mean at every corner, so these are the main risk left for sign-off (runs/041).
 
 Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machines of runs 037 to 041 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours. Run 041 reached the routed top in 4 hours 47 minutes.
 
@@ -53,14 +53,14 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passes | the same tile | met |
-| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | -39.6 ps at SS after detailed routing (flow's extraction, before the cell ECO) | open |
+| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | +11.3 ps at SS after the cell ECO's first pass, run 041 (flow's extraction; -39.6 ps before it) | open |
 | Shift mode, top | 100 MHz | met at every corner, runs/031 | not measured | open |
-| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +6.4 ps (SS), -6.6 ps (FF) in func after detailed routing (flow's extraction, before the cell ECO) | open |
-| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +154.7, +193.9, +188.3 ps at SS after detailed routing (flow's extraction) | open |
-| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after detailed routing (flow's extraction) | open |
-| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +133.1 ps at SS after detailed routing (flow's extraction) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -61.7 to +47.7 ps of the mean at SS after detailed routing, 204 beyond 50 ps (flow's extraction, before the cell ECO); slew not measured | open |
-| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations (the router's own count); sign-off not run | open |
+| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +12.9 ps (SS), +1.5 ps (FF) in func after the cell ECO's first pass, run 041 (flow's extraction); shift not measured | open |
+| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +153.2, +198.2, +192.7 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
+| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass, run 041 (flow's extraction) | open |
+| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +132.9 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -54.8 to +43.5 ps of the mean at SS after the cell ECO's first pass, 63 beyond 50 ps, run 041 (flow's extraction; 204 before it); slew not measured | open |
+| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations, and the cell ECO's first pass with 0 violations (the router's own count), run 041; sign-off not run | open |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
 | Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
 | Power at the workload (TT) | | tile 5.35 mW, block 165.3 mW | not run | estimate |
