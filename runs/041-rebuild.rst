@@ -139,6 +139,8 @@ The first pass ran from 03:07 to 04:34 (86 minutes), with the same steps and cou
 
 The clock steps took the operand tag registers from +47.7 ps to within the limit, and setup at SS from -39.6 to +11.3 ps. Hold is met at both corners in the functional mode, at FF by only 1.5 ps, under the pass's own 15 ps margin, on a scan input of the read port's capture registers. Of the 17 leaves that routing had left 50 to 62 ps early, none is now beyond 50 ps. Four other leaves of the same branch (60, 62, 64 and 65) are now 50 to 55 ps early at SS with 63 registers. The ECO left them alone because it judges leaves against its 45 ps limit before any step, and the leaves delayed beside them (59 and 61 among them) and the mean, which rose by 3 ps, moved them after that. On these wires the 4,773 registers on ``clk`` are 565.0 ps from the pin on average at SS. These are the flow's figures and its extraction, not sign-off's. The scan shift mode was not read.
 
+The shift-mode pass found one endpoint under 15 ps, added one delay cell and routed 54 nets again. Its first routing iteration ended with 291 violations after 35 minutes, and it was in its second at 05:40, when this record was last changed.
+
 Open
 ----
 
