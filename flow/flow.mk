@@ -141,9 +141,10 @@ ECO_CELLS ?= 0
 # few cells, its incremental routing stays short, where a repair to 30 ps
 # (2,408 buffers) stopped on a pin without access (DRT-1231, run 024). At
 # 10 ps, sign-off read +8.1 ps into tile 7's select inputs at FF and flat
-# timing +1.3 ps (run 029).
+# timing +1.3 ps (run 029). Leaves of port registers are delayed from 35 ps
+# early, since the delays move the leaves left beside them by up to 10 ps.
 TOP_ECO_CELLS ?= 1
-TOP_ECO_HOLD := ECO_HOLD_MARGIN=15 ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45
+TOP_ECO_HOLD := ECO_HOLD_MARGIN=15 ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_EARLY_LEAF_PS=35
 
 # The top swaps every cell on a path within 50 ps of setup to SLVT. Its view of
 # the tiles read +6.7 ps on a path into tile 7 that flat timing put at -50.1 ps

@@ -3,6 +3,7 @@
 namespace eval eco_clock {
   variable slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 75.0}]
   variable port_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 45.0}]
+  variable early_limit [expr {[info exists ::env(ECO_EARLY_LEAF_PS)] ? $::env(ECO_EARLY_LEAF_PS) : $port_limit}]
   variable input_limit [expr {[info exists ::env(ECO_CLOCK_INPUT_SLEW_PS)] ? $::env(ECO_CLOCK_INPUT_SLEW_PS) : 280.0}]
   variable tile_tolerance [expr {[info exists ::env(ECO_TILE_TOLERANCE_PS)] ? $::env(ECO_TILE_TOLERANCE_PS) : 10.0}]
   # Nets whose pins changed and cells that moved, for eco_hold.tcl to route again
@@ -142,25 +143,30 @@ namespace eval eco_clock {
   # Port registers further than the limit from the mean of every register on
   # clk, as {pin offset}
   # The ring's registers are on ring_clk, whose 10 ns period gives them 500 ps.
-  proc port_outliers {} {
+  proc port_outliers {{limit ""}} {
     variable port_limit
+    if {$limit eq ""} {
+      set limit $port_limit
+    }
     set arrivals [port_pins]
     set mean [clock_mean]
     set found {}
     dict for {name arrival} $arrivals {
-      if {abs($arrival - $mean) > $port_limit} {
+      if {abs($arrival - $mean) > $limit} {
         lappend found [list [get_pins $name] [expr {$arrival - $mean}]]
       }
     }
     puts [format "eco_clock: %d port registers on clk, mean arrival of clk %.1f ps, %d beyond %.0f ps" \
-      [dict size $arrivals] $mean [llength $found] $port_limit]
+      [dict size $arrivals] $mean [llength $found] $limit]
     return $found
   }
 
   proc count {} {
     variable slew_limit
+    variable port_limit
+    variable early_limit
     set slow [slow_pins]
-    set outliers [port_outliers]
+    set outliers [port_outliers [expr {min($port_limit, $early_limit)}]]
     set far [far_drivers]
     set early [early_tiles]
     puts [format "eco_clock: %d register clock pins over %.0f ps at the slow corner, %d tree buffers far from loads over the input limit, %d tiles clocked early" \
@@ -272,19 +278,23 @@ namespace eval eco_clock {
   }
 
   # Put a delay buffer in front of each leaf whose port registers are clocked
-  # early beyond the limit
+  # early beyond the early limit
   # A gated branch can sit on the mean while its own tree spreads its leaves,
   # so that on the global route of run 038 six leaves of the read port's
   # capture registers were clocked 51 to 56 ps before the mean at SS. Each
   # candidate is timed in turn, and the wire that the leaf's input net loses
   # with its extracted parasitics is added back, as for the tiles.
+  # The leaves are judged once, before any of them is delayed. Delaying some
+  # raises the mean, and rerouting their shared input nets moves the leaves
+  # beside them, so the early limit lies below the port limit by what those
+  # moves took from an untouched leaf in run 041 (up to 10 ps) and a margin.
   proc delay_early_leaves {} {
-    variable port_limit
+    variable early_limit
     variable touched
     set block [ord::get_db_block]
     set candidates [delay_candidates]
     set leaves {}
-    foreach item [port_outliers] {
+    foreach item [port_outliers $early_limit] {
       lassign $item pin offset
       set driver [driver_of $pin]
       if {$offset < 0 && $driver ne "" && [clock_cell $driver] && ![string match ICG* [[$driver getMaster] getName]]} {
