@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Its layout was rebuilt from an empty build folder at commit 628a9b8 (run 041), which repeats run 039 exactly: the tile signs off with `--release`, the top is routed clean, and the top's cell ECO had finished its first pass and was in its shift-mode pass when this commit was made. No release 1.1 cell ECO has finished, and the top's final layout, sign-off, own checks and hand-off views have not run.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Sign-off of commit e49ef9e's build failed on port skew at SS (51.5 ps against 50 ps, 17 of 3,288 port registers) and on three figures of the check `record`, whose file `runs/signoff.csv` still holds release 1.0's top. Since commit e485c6c the cell ECO delays leaves of port registers from 35 ps early, which has not yet run. All four items stand in `signoff/pending` with their figures, and the top is recorded with `signoff run --record` once it signs off. The layout is being rebuilt from an empty build folder (run 042), and the README names each figure's run.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -19,7 +19,7 @@ The new top's flow differs from release 1.0's in four steps.
 - Before the clock tree, each clock gate's registers are kept on one side of the tile row and the gate is placed at their median. Placement had left a few of the converter's and the operand register's registers beside the spine, the tree builder rooted the converter's gated branch inside the tile row, and on the global route its registers missed hold against the tiles by 49 ps (run 037).
 - On the global route, the branches that the balance leaves more than 20 ps off the mean move to taps chosen by routing and timing each candidate (`flow/dibbler_shf/route_taps.tcl`). The balance counts no wire from a tap, and left the west corner, with the core reset synchronizer, 48 to 94 ps late (runs 038 and 039).
 - On the global route, hold is repaired with a delay cell at each endpoint under the 20 ps margin, because the installed tools' hold repair does not end once it stops gaining and none of its options bounds it (runs 037 and 038). The cell ECO after routing repairs hold the same way.
-- The cell ECO gives a leaf of port registers that is clocked more than 45 ps early a delay buffer, and a late one an earlier tap of its own tree (commit 9cb118f).
+- The cell ECO gives a leaf of port registers that is clocked more than 35 ps early a delay buffer, and a late one more than 45 ps late an earlier tap of its own tree (commits 9cb118f and e485c6c).
 
 The flow's own timing in the functional mode (wires extracted by the flow, the committed constraints read again on them by `scripts/reset_timing.tcl`; not sign-off) read as follows on run 041's routed top, which equals run 039's, and after the cell ECO's first pass (clock steps, 300 hold and slew cells, incremental routing with 0 violations):
 
@@ -33,7 +33,7 @@ The flow's own timing in the functional mode (wires extracted by the flow, the c
 | clock at the core reset synchronizer (early to late), and the registers' mean | 477 to 544 ps, mean 562.0 ps | 477 to 543 ps, mean 565.0 ps | 315 to 360 ps, mean 373.8 ps | 315 to 360 ps, mean 375.0 ps |
 | port registers on `clk` more than 50 ps from the mean | 204 (-61.7 to +47.7 ps) | 63 (-54.8 to +43.5 ps) | 0 (-46.8 to +40.6 ps) | 0 (-38.9 to +39.7 ps) |
 
-The first pass met setup and hold at both corners on these wires. The 63 port registers still outside 50 ps at SS are the read port's capture registers under four leaves of its gated branch that the ECO did not delay, because they lay within its 45 ps limit before the leaves beside them were delayed. Sign-off holds port registers to 50 ps from the mean at every corner, so these are the main risk left for sign-off (runs/041).
+The first pass met setup and hold at both corners on these wires. The 63 port registers still outside 50 ps at SS are the read port's capture registers under four leaves of its gated branch that the ECO did not delay, because they lay within its 45 ps limit before the leaves beside them were delayed (runs/041). After the whole ECO, sign-off of commit e49ef9e's build read 17 port registers beyond 50 ps at SS, the earliest 51.5 ps before the mean. The ECO now delays early leaves from 35 ps, which leaves room for the 10 ps by which the delays moved the untouched leaves in run 041.
 
 Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machines of runs 037 to 041 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours. Run 041 reached the routed top in 4 hours 47 minutes.
 
@@ -48,7 +48,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed), runs/031 | the same tile | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1, runs/026 | 512 x 320 um, 1.600:1 (`check-floorplan-top` on the placement) | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | the same tile, SIGNOFF PASS with `--release` in run 041 (628a9b8), views equal to the manifest | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | not run | open: the layout has not reached sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | SIGNOFF FAIL on e49ef9e's build: port skew at SS and three `record` figures against release 1.0's (cell area 6,096.8 against 6,532.1 um2, 15 against 14 exceptions, 357 against 354 excepted endpoints) | open: port skew, and the record of release 1.1 |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack, runs/031 | the same tile | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
@@ -59,7 +59,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +153.2, +198.2, +192.7 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
 | `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass, run 041 (flow's extraction) | open |
 | `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +132.9 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port registers on `clk` from -54.8 to +43.5 ps of the mean at SS after the cell ECO's first pass, 63 beyond 50 ps, run 041 (flow's extraction; 204 before it); slew not measured | open |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port skew 51.5 ps at SS, 17 of 3,288 port registers beyond 50 ps, in sign-off of e49ef9e's build; -54.8 to +43.5 ps at SS after the cell ECO's first pass, 63 beyond 50 ps, run 041 (flow's extraction; 204 before it); slew not measured here | open: port skew |
 | Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations, and the cell ECO's first pass with 0 violations (the router's own count), run 041; sign-off not run | open |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
 | Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
