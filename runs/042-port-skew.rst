@@ -25,9 +25,60 @@ The cell ECO now delays a leaf of port registers that is more than 35 ps early (
 Run
 ---
 
-``build/`` was empty on this machine, so the layout is rebuilt from commit e49ef9e's files: ``make -j2 top-route`` from 17:08, then ``make top-final`` with the changed ECO.
+``build/`` was empty on this machine, so the layout was rebuilt: ``make -j2 top-route`` from 17:08 on the files of commit e49ef9e, then ``make top-final`` with the changed ECO. This machine took about 0.4 times run 041's time for each stage. The stages up to the routed top repeat run 041 exactly: route_taps' first pass (641.6 ps beyond in all), 1,260 hold delay cells on the global route, and detailed routing's violations from 17,785 down to 0. The top was routed at 19:39, after 50 minutes of detailed routing (peak 29.1 GB).
+
+The ECO's first pass judged the leaves against 35 ps and delayed 32 leaves of the read port's capture branch, five more than run 041 and among them leaves 60, 62, 64 and 65. Its own estimate left 11 port registers beyond 45 ps, against 102 in run 041:
+
+.. code-block:: text
+
+   eco_clock: 4757 port registers on clk, mean arrival of clk 562.0 ps, 806 beyond 35 ps
+   eco_clock: clkbuf_leaf_60_u_rf_capture.port1_clk delayed by BUFx4_ASAP7_75t_R, its 17 port registers about -15.8 ps from the mean
+   eco_clock: 4757 port registers on clk, mean arrival of clk 563.4 ps, 11 beyond 45 ps
+   eco_hold: 317 cells added or resized
+   eco_hold: 3087 cells beside them, 4613 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.     (iterations 0 to 5: 8092, 655, 46, 2, 2, 0)
+   eco_hold: 2 pins over the slew limit left
+
+The first pass ran from 19:40 to 20:26. ``scripts/reset_timing.tcl`` read its database with the wires that the shift-mode pass extracted from it, one corner in each session. These are the flow's extraction and the functional mode, not sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item
+     - SS, run 041
+     - SS, this run
+     - FF, run 041
+     - FF, this run
+   * - port registers on ``clk`` from the mean
+     - -54.8 to +43.5 ps
+     - -42.2 to +42.8 ps
+     - -38.9 to +39.7 ps
+     - -32.6 to +39.4 ps
+   * - port registers beyond 50 ps
+     - 63
+     - 0
+     - 0
+     - 0
+   * - worst setup slack
+     - +11.3 ps
+     - +11.9 ps
+     - +130.9 ps
+     - +129.4 ps
+   * - worst hold slack
+     - +12.9 ps
+     - +13.7 ps
+     - +1.5 ps
+     - +5.0 ps
+   * - ``cmd_ready``, ``rf0_req``, ``rf1_req``
+     - +153.2, +198.2, +192.7 ps
+     - +153.8, +197.1, +191.5 ps
+     - +284.1, +333.7, +332.2 ps
+     - +281.0, +330.6, +329.0 ps
+
+The earliest port registers are now u_rf_capture.port1_data[504] and its neighbours at -42.2 ps, and the latest u_rf_capture.port0_data[1], [2] and [7] at +42.8 ps. The reset pins' arrivals and slacks equal run 041's to 0.1 ps.
 
 Open
 ----
 
-- The changed ECO, the top's final layout and sign-off, and the record of release 1.1's figures. All four items stand in ``signoff/pending`` until then.
+- The ECO's shift-mode pass and threshold swaps, the top's final layout and sign-off, and the record of release 1.1's figures. All four items stand in ``signoff/pending`` until then.

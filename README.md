@@ -59,7 +59,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +153.2, +198.2, +192.7 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
 | `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass, run 041 (flow's extraction) | open |
 | `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +132.9 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port skew 51.5 ps at SS, 17 of 3,288 port registers beyond 50 ps, in sign-off of e49ef9e's build; -54.8 to +43.5 ps at SS after the cell ECO's first pass, 63 beyond 50 ps, run 041 (flow's extraction; 204 before it); slew not measured here | open: port skew |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port skew 51.5 ps at SS, 17 of 3,288 port registers beyond 50 ps, in sign-off of e49ef9e's build; with the ECO of e485c6c, -42.2 to +42.8 ps at SS and 0 beyond 50 ps after its first pass, run 042 (flow's extraction); slew not measured here | open: port skew not yet signed off |
 | Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations, and the cell ECO's first pass with 0 violations (the router's own count), run 041; sign-off not run | open |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
 | Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
