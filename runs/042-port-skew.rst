@@ -78,7 +78,60 @@ The first pass ran from 19:40 to 20:26. ``scripts/reset_timing.tcl`` read its da
 
 The earliest port registers are now u_rf_capture.port1_data[504] and its neighbours at -42.2 ps, and the latest u_rf_capture.port0_data[1], [2] and [7] at +42.8 ps. The reset pins' arrivals and slacks equal run 041's to 0.1 ps.
 
+The shift-mode pass added one delay cell and routed 54 nets again (violations 314, 194, 194, 0), and the threshold swaps took 204 cells to SLVT for setup and 2 drivers for slew. The final database and GDS were written at 21:15.
+
+Sign-off
+--------
+
+``make signoff-top SIGNOFF_ARGS=--record`` ran from 21:19 to 22:16 on this layout, with ``signoff/pending`` as commit 4aeff65 left it. Every item of every check passed. The verdict was FAIL only because the four pending rows no longer had a failing item under them:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.039977 ns (at most 0.05), u_rf_capture.port1_data[504]$_DFF_P_/CLK at 0.4898, mean 0.5297; 0 of 3288 port registers over
+   port_skew/func/TT/clk: 0.036658 ns (at most 0.05), u_rf_capture.port0_data[7]$_DFF_P_/CLK at 0.4523, mean 0.4157; 0 of 3288 port registers over
+   port_skew/func/FF/clk: 0.035995 ns (at most 0.05), u_rf_capture.port0_data[7]$_DFF_P_/CLK at 0.3879, mean 0.3519; 0 of 3288 port registers over
+   FAIL  clocks       16 of 17 items passed, 1186 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row dibbler_shf:clocks:port_skew/func/SS/clk: remove the row
+   FAIL  record       0 of 3 items passed, 0 s
+           fail pending/cell_area_um2: nothing fails under the pending row dibbler_shf:record:cell_area_um2: remove the row
+   figures: ... cell_area_um2=6098.5 wire_length_um=1.1493e+06 power_mw=162.23 period_ns=1 setup_slack_ns=0.029783 hold_slack_ns=0.005028 timed_endpoints=37542 exceptions=15 excepted_endpoints=357 max_delays_ns=11.7
+   SIGNOFF FAIL dibbler_shf (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+``--record`` wrote the new top's figures into ``runs/signoff.csv`` in place of release 1.0's, and the four rows are removed from ``signoff/pending``. ``check-layout`` and ``scan-flush`` passed beside it (18 top chains and 2 tile chains, every SRAM enable at 0 in all 1,478 shift cycles). The tile's sign-off passed on the same build at 18:24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run 031)
+     - This run
+   * - port skew at SS, TT, FF
+     - 38.1 ps at most
+     - 40.0, 36.7, 36.0 ps
+   * - setup slack, func, SS
+     - +49.1 ps
+     - +29.8 ps
+   * - hold slack, SS, TT, FF (both modes)
+     - +19.2, +18.9, +7.8 ps
+     - +13.7, +8.0, +5.0 ps
+   * - setup slack, shift, SS
+     - met
+     - +4,629 ps
+   * - worst slew, clock pin slew at TT
+     - 0.3192 ns, 33.6 ps
+     - 0.3164 ns, 28.1 ps
+   * - static drop, VDD and VSS
+     - 0.93% (VDD)
+     - 0.95%, 0.89%
+   * - power at the workload (TT)
+     - 165.3 mW
+     - 162.2 mW
+   * - cell area, exceptions, excepted endpoints
+     - 6,532.1 um2, 14, 354
+     - 6,098.5 um2, 15, 357
+
 Open
 ----
 
-- The ECO's shift-mode pass and threshold swaps, the top's final layout and sign-off, and the record of release 1.1's figures. All four items stand in ``signoff/pending`` until then.
+- A sign-off run with the emptied pending list, to show SIGNOFF PASS on its own verdict, and the own checks (``make checks``) on this layout.

@@ -1,19 +1,19 @@
 name,figure,value
 dibbler_shf,bench_cycles_per_fragment,4
 dibbler_shf,bench_latency_cycles,7
-dibbler_shf,cell_area_um2,6532.12
+dibbler_shf,cell_area_um2,6098.51
 dibbler_shf,core_area_um2,162031
 dibbler_shf,die_area_um2,163840
-dibbler_shf,excepted_endpoints,354
-dibbler_shf,exceptions,14
-dibbler_shf,hold_slack_ns,0.007842
-dibbler_shf,max_delays_ns,11
+dibbler_shf,excepted_endpoints,357
+dibbler_shf,exceptions,15
+dibbler_shf,hold_slack_ns,0.005028
+dibbler_shf,max_delays_ns,11.7
 dibbler_shf,period_ns,1
-dibbler_shf,power_mw,165.34
-dibbler_shf,setup_slack_ns,0.049119
-dibbler_shf,synth_cells,32535
-dibbler_shf,timed_endpoints,37541
-dibbler_shf,wire_length_um,1.16346e+06
+dibbler_shf,power_mw,162.227
+dibbler_shf,setup_slack_ns,0.029783
+dibbler_shf,synth_cells,32541
+dibbler_shf,timed_endpoints,37542
+dibbler_shf,wire_length_um,1.14925e+06
 dibbler_shf-eco,bench_cycles_per_fragment,4
 dibbler_shf-eco,bench_latency_cycles,7
 dibbler_shf-eco,cell_area_um2,6544.06

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is being made as a new implementation of the top with release 1.0's tile, and is not signed off. Sign-off of commit e49ef9e's build failed on port skew at SS (51.5 ps against 50 ps, 17 of 3,288 port registers) and on three figures of the check `record`, whose file `runs/signoff.csv` still holds release 1.0's top. Since commit e485c6c the cell ECO delays leaves of port registers from 35 ps early, which has not yet run. All four items stand in `signoff/pending` with their figures, and the top is recorded with `signoff run --record` once it signs off. The layout is being rebuilt from an empty build folder (run 042), and the README names each figure's run.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, passed every item of the top's sign-off, the tile's sign-off, `check-layout` and `scan-flush`, and its figures are recorded in `runs/signoff.csv`. That run's verdict was FAIL only because `signoff/pending` still listed four items that no longer failed, and the list is now empty. Release 1.1 is not released: a sign-off run with the empty list, the release bars (`--release`), the own checks and the hand-off views are still to run on this layout.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -33,7 +33,7 @@ The flow's own timing in the functional mode (wires extracted by the flow, the c
 | clock at the core reset synchronizer (early to late), and the registers' mean | 477 to 544 ps, mean 562.0 ps | 477 to 543 ps, mean 565.0 ps | 315 to 360 ps, mean 373.8 ps | 315 to 360 ps, mean 375.0 ps |
 | port registers on `clk` more than 50 ps from the mean | 204 (-61.7 to +47.7 ps) | 63 (-54.8 to +43.5 ps) | 0 (-46.8 to +40.6 ps) | 0 (-38.9 to +39.7 ps) |
 
-The first pass met setup and hold at both corners on these wires. The 63 port registers still outside 50 ps at SS are the read port's capture registers under four leaves of its gated branch that the ECO did not delay, because they lay within its 45 ps limit before the leaves beside them were delayed (runs/041). After the whole ECO, sign-off of commit e49ef9e's build read 17 port registers beyond 50 ps at SS, the earliest 51.5 ps before the mean. The ECO now delays early leaves from 35 ps, which leaves room for the 10 ps by which the delays moved the untouched leaves in run 041.
+The first pass met setup and hold at both corners on these wires. The 63 port registers still outside 50 ps at SS are the read port's capture registers under four leaves of its gated branch that the ECO did not delay, because they lay within its 45 ps limit before the leaves beside them were delayed (runs/041). After the whole ECO, sign-off of commit e49ef9e's build read 17 port registers beyond 50 ps at SS, the earliest 51.5 ps before the mean. The ECO now delays early leaves from 35 ps, which leaves room for the 10 ps by which the delays moved the untouched leaves in run 041, and sign-off read 40.0 ps at SS on run 042's layout.
 
 Release 1.0 was rebuilt from an empty build folder by `make release` in run 031, in 5 hours 42 minutes, with SIGNOFF PASS with `--release` on both levels, every own check passing and the hand-off views of both levels written and read back. On the machines of runs 037 to 041 the flow's stages take 1.6 to 2 times as long as in run 031, so a whole release run would take about 11 hours. Run 041 reached the routed top in 4 hours 47 minutes.
 
@@ -43,27 +43,27 @@ Release 1.0 was rebuilt from an empty build folder by `make release` in run 031,
 
 Figures are from sign-off runs on the files of the commit named, recorded in `runs/` and `runs/signoff.csv`, unless the row says otherwise. Power and drop rest on the abstract SRAM model, which has only a typical view, and are estimates. The tile is the same in both releases. The layout picture is release 1.0's top (run 030).
 
-| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (runs 039 and 041) | State |
+| Target | Limit | Release 1.0 (a92e03f) | Release 1.1, new top (runs 041 and 042) | State |
 |---|---|---|---|---|
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed), runs/031 | the same tile | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1, runs/026 | 512 x 320 um, 1.600:1 (`check-floorplan-top` on the placement) | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | the same tile, SIGNOFF PASS with `--release` in run 041 (628a9b8), views equal to the manifest | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | SIGNOFF FAIL on e49ef9e's build: port skew at SS and three `record` figures against release 1.0's (cell area 6,096.8 against 6,532.1 um2, 15 against 14 exceptions, 357 against 354 excepted endpoints) | open: port skew, and the record of release 1.1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | every item of every check passed in run 042 (4aeff65's layout); the verdict was FAIL on the four pending rows that no longer failed, now removed | open: a run with the empty pending list and `--release` |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack, runs/031 | the same tile | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
 | Tile DRC, LVS, routing | clean | 0 markers, LVS passes | the same tile | met |
-| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | +11.3 ps at SS after the cell ECO's first pass, run 041 (flow's extraction; -39.6 ps before it) | open |
-| Shift mode, top | 100 MHz | met at every corner, runs/031 | not measured | open |
-| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +12.9 ps (SS), +1.5 ps (FF) in func after the cell ECO's first pass, run 041 (flow's extraction); shift not measured | open |
-| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | +153.2, +198.2, +192.7 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
-| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass, run 041 (flow's extraction) | open |
-| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | +132.9 ps at SS after the cell ECO's first pass, run 041 (flow's extraction) | open |
-| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | port skew 51.5 ps at SS, 17 of 3,288 port registers beyond 50 ps, in sign-off of e49ef9e's build; with the ECO of e485c6c, -42.2 to +42.8 ps at SS and 0 beyond 50 ps after its first pass, run 042 (flow's extraction); slew not measured here | open: port skew not yet signed off |
-| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | detailed routing with 0 violations and 0 antenna violations, and the cell ECO's first pass with 0 violations (the router's own count), run 041; sign-off not run | open |
+| Core clock, top, func | 1.0 GHz | +49.1 ps at SS, runs/031 | +29.8 ps at SS, run 042 | met |
+| Shift mode, top | 100 MHz | met at every corner, runs/031 | +4,629 ps at SS, run 042 | met |
+| Hold, top, both modes | not negative | +19.2 ps (SS), +18.9 ps (TT), +7.8 ps (FF), runs/031 | +13.7 ps (SS), +8.0 ps (TT), +5.0 ps (FF) in both modes, run 042 | met |
+| `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | met in sign-off's slack check, run 042; +153.8, +197.1, +191.5 ps at SS after the cell ECO's first pass (flow's extraction) | met |
+| `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | met in sign-off's slack check, run 042; +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass (flow's extraction) | met |
+| `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | met in sign-off's slack check, run 042; +132.9 ps at SS after the cell ECO's first pass (flow's extraction) | met |
+| Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | 0.3164 ns, 40.0 ps (SS; 36.7 TT, 36.0 FF), 28.1 ps, run 042; sign-off of e49ef9e's build had read 51.5 ps | met |
+| Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | every point proved equal, 0 DRC, LVS and routing faults, run 042 | met |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
-| Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | not run | open, estimate |
-| Power at the workload (TT) | | tile 5.35 mW, block 165.3 mW | not run | estimate |
+| Static IR drop, top from the 60 bumps, at the workload | 1.9% | 0.93% (VDD), runs/030 and 031 | 0.95% (VDD), 0.89% (VSS), run 042 | met, estimate |
+| Power at the workload (TT) | | tile 5.35 mW, block 165.3 mW | tile 5.25 mW, block 162.2 mW, run 042 | estimate |
 | Throughput (`bench_cycles_per_fragment`) | at most 4.0 | 4.0 | 4.0 (sign-off's bench on commit 56bfad4's sources) | met |
 | Latency (`bench_latency_cycles`) | at most 11 | 7 | 7 (the same run) | met |
 | Mutants caught (all modules, control logic) | | 30 of 30, 18 of 20, runs/019 | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
@@ -72,7 +72,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | SLVT share of cells | at most 35% | 0.3% of 302,780, runs/031 | not measured | open |
 | Flat timing across the hierarchy | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, runs/031 | not run | open |
 | Channels between tiles | at most 12 um | at most 4.32 um | at most 4.32 um (`check-floorplan-top` on the placement) | met |
-| Scan chains and SRAM enables in shift | every chain flushes, enables at 0 | 18 of 18 top chains and 2 of 2 tile chains, runs/031; release 1.0's enables follow chain data | not run | open |
+| Scan chains and SRAM enables in shift | every chain flushes, enables at 0 | 18 of 18 top chains and 2 of 2 tile chains, runs/031; release 1.0's enables follow chain data | 18 of 18 top chains and 2 of 2 tile chains, all 16 SRAMs' enables at 0 in all 1,478 shift cycles, run 042 | met |
 
 ## Layout of the repository
 
