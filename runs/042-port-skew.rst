@@ -97,7 +97,7 @@ Sign-off
    figures: ... cell_area_um2=6098.5 wire_length_um=1.1493e+06 power_mw=162.23 period_ns=1 setup_slack_ns=0.029783 hold_slack_ns=0.005028 timed_endpoints=37542 exceptions=15 excepted_endpoints=357 max_delays_ns=11.7
    SIGNOFF FAIL dibbler_shf (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
 
-``--record`` wrote the new top's figures into ``runs/signoff.csv`` in place of release 1.0's, and the four rows are removed from ``signoff/pending``. ``check-layout`` and ``scan-flush`` passed beside it (18 top chains and 2 tile chains, every SRAM enable at 0 in all 1,478 shift cycles). The tile's sign-off passed on the same build at 18:24.
+``--record`` wrote the new top's figures into ``runs/signoff.csv`` in place of release 1.0's, and the four rows are removed from ``signoff/pending``. ``check-layout`` and ``scan-flush`` passed beside it (18 top chains and 2 tile chains, every SRAM enable at 0 in all 1,478 shift cycles). The tile's sign-off passed on the same build at 18:24. ``make checks`` passed on these sign-off runs: flat timing setup +26.0 ps at SS, hold +13.7 ps at SS and +3.0 ps at FF, SLVT 0.3% of 296,258 cells, and port clocks in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -134,4 +134,4 @@ Sign-off
 Open
 ----
 
-- A sign-off run with the emptied pending list, to show SIGNOFF PASS on its own verdict, and the own checks (``make checks``) on this layout.
+- A sign-off run with the emptied pending list, to show SIGNOFF PASS on its own verdict, the release bars (``--release``) and the hand-off views.

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, passed every item of the top's sign-off, the tile's sign-off, `check-layout` and `scan-flush`, and its figures are recorded in `runs/signoff.csv`. That run's verdict was FAIL only because `signoff/pending` still listed four items that no longer failed, and the list is now empty. Release 1.1 is not released: a sign-off run with the empty list, the release bars (`--release`), the own checks and the hand-off views are still to run on this layout.**
+**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, passed every item of the top's sign-off, the tile's sign-off, `check-layout`, `scan-flush` and `make checks`, and its figures are recorded in `runs/signoff.csv`. That run's verdict was FAIL only because `signoff/pending` still listed four items that no longer failed, and the list is now empty. Release 1.1 is not released: a sign-off run with the empty list, the release bars (`--release`) and the hand-off views are still to run on this layout.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -68,9 +68,9 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Latency (`bench_latency_cycles`) | at most 11 | 7 | 7 (the same run) | met |
 | Mutants caught (all modules, control logic) | | 30 of 30, 18 of 20, runs/019 | 30 of 30, 18 of 20; coverage 439 of 439 lines, 163 of 163 branches | 2 survivors, the same two sites as in 1.0, both allowed by the page (runs/032) |
 | Cells, synthesized top | | 32,535 | 32,541 | |
-| Cells, placed | 204,000 planned | 302,780 (8 x 30,049 and 62,388), runs/031 | not counted | above plan, see the specification's Size |
-| SLVT share of cells | at most 35% | 0.3% of 302,780, runs/031 | not measured | open |
-| Flat timing across the hierarchy | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, runs/031 | not run | open |
+| Cells, placed | 204,000 planned | 302,780 (8 x 30,049 and 62,388), runs/031 | 296,258 (8 x 30,049 and 55,866), run 042 | above plan, see the specification's Size |
+| SLVT share of cells | at most 35% | 0.3% of 302,780, runs/031 | 0.3% of 296,258 (top 0.9%, tile 0.2%), run 042 | met |
+| Flat timing across the hierarchy | not negative | setup +23.3 ps at SS, hold +19.2 ps at SS and +3.3 ps at FF, runs/031 | setup +26.0 ps at SS, hold +13.7 ps at SS and +3.0 ps at FF, run 042 | met |
 | Channels between tiles | at most 12 um | at most 4.32 um | at most 4.32 um (`check-floorplan-top` on the placement) | met |
 | Scan chains and SRAM enables in shift | every chain flushes, enables at 0 | 18 of 18 top chains and 2 of 2 tile chains, runs/031; release 1.0's enables follow chain data | 18 of 18 top chains and 2 of 2 tile chains, all 16 SRAMs' enables at 0 in all 1,478 shift cycles, run 042 | met |
 
@@ -121,4 +121,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 692 s at commit ae60e2b, while the tile routed and the top was placed beside it on the same machine. `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 636 s at commit c7a6a1d, while the top's sign-off and own checks ran beside it on the same machine. `.ci/run` installs what it needs and calls it.
