@@ -131,7 +131,15 @@ Sign-off
      - 6,532.1 um2, 14, 354
      - 6,098.5 um2, 15, 357
 
+A second sign-off run of the same layout, from 22:19 to 23:07 with the empty pending list and the new record (the files of commit c7a6a1d, into its own folder), gave the verdict on its own:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1087 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dibbler_shf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Open
 ----
 
-- A sign-off run with the emptied pending list, to show SIGNOFF PASS on its own verdict, the release bars (``--release``) and the hand-off views.
+- Sign-off with the release bars (``--release``) and the top's hand-off views.

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made and signed off. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, passed every item of the top's sign-off, the tile's sign-off, `check-layout`, `scan-flush` and `make checks`, and its figures are recorded in `runs/signoff.csv`. That run's verdict was FAIL only because `signoff/pending` still listed four items that no longer failed, and the list is now empty. Release 1.1 is not released: a sign-off run with the empty list, the release bars (`--release`) and the hand-off views are still to run on this layout.**
+**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, gave SIGNOFF PASS at the top (files of commit c7a6a1d, empty pending list) and at the tile, and `check-layout`, `scan-flush` and `make checks` passed. Its figures are recorded in `runs/signoff.csv`. Release 1.1 is not released: sign-off with the release bars (`--release`) and the hand-off views have not run on this layout.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -48,7 +48,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | Tile outline, utilization after placement | at most 6,200 um2, 52% | 6,055 um2, 52.1% (53.3% routed), runs/031 | the same tile | met |
 | Block outline | at most 163,840 um2, about 1.6:1 | 163,840 um2, 1.600:1, runs/026 | 512 x 320 um, 1.600:1 (`check-floorplan-top` on the placement) | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | the same tile, SIGNOFF PASS with `--release` in run 041 (628a9b8), views equal to the manifest | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | every item of every check passed in run 042 (4aeff65's layout); the verdict was FAIL on the four pending rows that no longer failed, now removed | open: a run with the empty pending list and `--release` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, runs/031 | SIGNOFF PASS, run 042 (c7a6a1d's files); `--release` not run | met; release bars open |
 | Core clock, tile, at SS 0.63 V 100 C with 5% OCV and 30 ps | 1.0 GHz | +101.3 ps setup slack, runs/031 | the same tile | met |
 | Hold, tile, 8 ps uncertainty | not negative | +12.1 ps (SS), +5.1 ps (FF), both modes | the same tile | met |
 | Tile slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0 pins over (0.3104 ns), 24.0 ps, 28.1 ps | the same tile | met |
