@@ -4,6 +4,7 @@ CHECKS_BUILD := build/checks
 CHECK_STAGES := 6_final 5_route 4_cts 3_place
 CHECK_MODES := func shift
 CHECK_CORES := 2
+RESET_WINDOW_CORNERS := SS TT FF
 TILE_SIGNOFF := build/signoff/shf_tile
 TOP_SIGNOFF := build/signoff/dibbler_shf
 
@@ -31,7 +32,7 @@ export_level = \
 	    > $(CHECKS_BUILD)/$(2)_export.log 2>&1 || { echo "checks: FAIL, see $(CHECKS_BUILD)/$(2)_export.log"; exit 1; }; \
 	fi
 
-.PHONY: checks checks-levels check-flat-timing check-vt-share check-port-clock test-checks
+.PHONY: checks checks-levels check-flat-timing check-vt-share check-port-clock check-reset-windows test-checks
 
 checks-levels:
 	@mkdir -p $(CHECKS_BUILD)
@@ -42,6 +43,7 @@ run_flat_timing = $(check_env) CHECK_REPORTS=$(CHECKS_BUILD)/$(1) sta -no_init -
 run_vt_share = $(PYTHON) scripts/checks/vt_share.py --top $(call level_netlist,$(TOP_SIGNOFF),top) \
 	--tile $(call level_netlist,$(TILE_SIGNOFF),tile)
 run_port_clock = $(check_env) CHECK_MODE=$(1) sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/checks/port_clock.tcl
+run_reset_windows = $(check_env) CHECK_CORNER=$(1) sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/checks/reset_windows.tcl
 
 check-flat-timing: checks-levels
 	$(call run_flat_timing,reports)
@@ -54,12 +56,18 @@ check-port-clock: checks-levels
 	$(foreach mode,$(CHECK_MODES),$(call run_port_clock,$(mode)) || status=1;) \
 	exit $$status
 
+check-reset-windows: checks-levels
+	@status=0; \
+	$(foreach corner,$(RESET_WINDOW_CORNERS),$(call run_reset_windows,$(corner)) || status=1;) \
+	exit $$status
+
 # Run every check, and fail at the end if one failed
 checks: checks-levels
 	@failed=""; \
 	$(call run_flat_timing,reports) || failed="$$failed flat_timing"; \
 	$(run_vt_share) || failed="$$failed vt_share"; \
 	$(foreach mode,$(CHECK_MODES),$(call run_port_clock,$(mode)) || failed="$$failed port_clock/$(mode)";) \
+	$(foreach corner,$(RESET_WINDOW_CORNERS),$(call run_reset_windows,$(corner)) || failed="$$failed reset_windows/$(corner)";) \
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 
@@ -77,13 +85,15 @@ endef
 
 # Require each check to fail on a bad input or a tightened limit. No slack
 # reaches 1000 ps, so every corner of the flat check must fail, and the tile's
-# port registers lie more than 1 ps from their mean at every corner.
+# port registers lie more than 1 ps from their mean at every corner. No reset
+# pin is sampled 1000 ps after the clk edge, so both windows fail at FF.
 test-checks: checks-levels
 	$(call expect_failure,vt_share,$(PYTHON) scripts/checks/vt_share.py \
 	  --top tests/cases/vt_share_bad.v --tile tests/cases/vt_share_bad.v,^vt_share: (tile|total) .*FAIL$$,2)
 	$(call expect_failure,flat_timing,CHECK_MARGIN_PS=1000 $(call run_flat_timing,test_reports),^flat: (setup|hold) .*FAIL$$,3)
 	$(call expect_failure,port_clock,CHECK_EXTRA_SDC=tests/cases/clock_slew_bad.sdc CHECK_PORT_SKEW_PS=1 \
 	  $(call run_port_clock,func),^port_clock: (slew func|tile) .*FAIL$$,6)
+	$(call expect_failure,reset_windows,CHECK_RESET_FROM_PS=1000 $(call run_reset_windows,FF),^reset_windows: FF .*FAIL$$,2)
 	@echo "test-checks: every check failed on its bad input"
 
 # The tile's views must stay those of release 1.0. The manifest holds their

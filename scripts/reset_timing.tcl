@@ -71,18 +71,7 @@ foreach {port sync} {
 # the scan bypass beside each synchronizer among them
 # Only late arrivals are kept, because the hold false path on both pins
 # leaves their early arrivals untimed.
-proc reset_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend loads {*}[reset_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-    } else {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
+source [file dirname [info script]]/reset_loads.tcl
 foreach port {rst_n ring_rst_n} {
   set loads [reset_loads [get_nets $port]]
   if {![llength $loads]} {
