@@ -131,8 +131,8 @@ if {$mode ne "shift"} {
   # lies about as late as the synchronizer's own clock and would leave the path
   # nothing. The interface's cycle figures hold only while this delay is shorter
   # than the clock's own arrival at the synchronizer after the clk pin. The bound
-  # ignores clock latency, so it does not check that. Section Resets of the
-  # interface gives both figures at each corner.
+  # limits the delay but ignores clock latency, so it does not check that order.
+  # The order holds on the signed-off layout, where reset_windows.tcl measures it.
   set_input_delay -clock clk 0 [get_ports rst_n]
   set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n]
   # No hold check on rst_n, which the core reset synchronizer samples asynchronously.
@@ -141,8 +141,8 @@ if {$mode ne "shift"} {
   # and the core through a synchronizer on clk and the scan bypass beside it.
   # Every path into the core is bounded to 400 ps, counted like the input delay
   # from ring_clk's mean arrival. As for rst_n, the cycle figures hold only
-  # while this delay is shorter than clk's arrival at the core's synchronizer,
-  # which section Resets of the interface gives at each corner.
+  # while this delay is shorter than clk's arrival at the core's synchronizer.
+  # The bound does not check that order, and reset_windows.tcl measures it.
   set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
   set_max_delay 400 -ignore_clock_latency -from [get_ports ring_rst_n]
   set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] \

@@ -524,7 +524,7 @@ The ECO's own files stay in the tree but are outside the build and CI: the patch
 Constraints
 -----------
 
-Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. In shift the tile's staging data and selects keep their functional minimum delays (150 ps and 30 ps), because the top clocks the SRAMs and the select registers in shift as it does in func. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous, and each is bounded so that the core's synchronizers never sample it before the ``clk`` edge at the pins, which the interface's cycle figures need. ``ring_rst_n`` is bounded to 400 ps into the core, counted from ``ring_clk``'s mean arrival as its input delay is, and to one ring period into the ring reset synchronizer. ``rst_n`` is bounded to 300 ps from the ``clk`` pin's edge. Its bound cannot count from ``clk``'s mean arrival, which lies 0.36 ns (FF) to 0.56 ns (SS) after the pin, about as late as the synchronizer's own clock. ``clk`` reaches both of the core's synchronizers 0.37 ns or more after its pin at FF (run 038's clock tree, on the placement's estimate). The crossings between ``clk`` and ``ring_clk`` are bounded to one core period. None of these has a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
+Each level has one SDC, ``constraints/shf_tile.sdc`` and ``constraints/dibbler_shf.sdc``, arranged by clock and then by interface. The mode comes from ``SIGNOFF_MODE``: ``func`` holds ``scan_mode`` and ``scan_en`` at 0 and ``shift`` holds them at 1, with both clocks at 10 ns and every port at 4.5 ns. In shift the tile's staging data and selects keep their functional minimum delays (150 ps and 30 ps), because the top clocks the SRAMs and the select registers in shift as it does in func. With the mode unset, the flow keeps the functional budgets and leaves the test pins free, timing them over ten core cycles because they change at the shift rate. ``rst_n`` and ``ring_rst_n`` are asynchronous, and their bounds limit each pin's delay. ``ring_rst_n`` is bounded to 400 ps into the core, counted from ``ring_clk``'s mean arrival as its input delay is, and to one ring period into the ring reset synchronizer. ``rst_n`` is bounded to 300 ps from the ``clk`` pin's edge. Its bound cannot count from ``clk``'s mean arrival, which lies about as late as the synchronizer's own clock. Neither bound counts the clock's delay, so neither checks that the core's synchronizers sample a pin after the ``clk`` edge at the pins, which the interface's cycle figures need. ``scripts/checks/reset_windows.tcl`` in ``make checks`` measures that window on the signed-off layout, with sign-off's parasitics, and fails outside the interface's 0.2 to 0.6 ns. It loads one corner in each session, because with several corners loaded the timer put ``clk``'s arrivals at FF 9 ps earlier than sign-off does. On release 1.1's top ``clk`` reaches both synchronizers 315 ps or more after its pin, both pins reach them within 70 ps, and the windows lie between 259 and 495 ps (run 043). The crossings between ``clk`` and ``ring_clk`` are bounded to one core period. None of these has a hold check. The SRAMs, which have only a typical view, take 10% derate on their delays. To write the tile's timing views, set ``SDC_WITHOUT_DRIVERS``, so that the driving cell is not folded into every arc.
 
 Floorplan check
 ---------------

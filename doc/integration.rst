@@ -89,7 +89,7 @@ Resets
      - format profiles (back to 0x0002) and the ring node, and the core drops ``cmd_ready`` from the fifth cycle in which ``ring_rst_n`` is low
      - 4 ``ring_clk`` cycles
 
-Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous. ``rst_n`` is bounded to 300 ps from the ``clk`` pin into the core's synchronizer, and ``ring_rst_n`` to one ring period into the ring reset synchronizer and to 400 ps into the core. The core therefore never samples either pin before the ``clk`` edge at the pins, and the cycle figures of the Dibbler-SHF interface, sections Resets and Ring registers, hold at the pins.
+Both resets are active low, and you can assert and release them at any time, in either order and at any phase of each other. The minimum lengths are those of the Dibbler-SHF interface, section Resets. Each reset passes a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset). A domain therefore enters and leaves reset on one edge of its own clock, and that clock must run while the reset is held. ``ring_rst_n`` has a second synchronizer in the core domain, through which the core sees a ring reset. The block's constraints treat both pins as asynchronous and limit their delays. ``rst_n`` is bounded to 300 ps from the ``clk`` pin into the core's synchronizer, and ``ring_rst_n`` to one ring period into the ring reset synchronizer and to 400 ps into the core. The bounds leave out the clock's own delay, so they do not order a pin against ``clk``. That order comes from the layout. On release 1.1's signed-off top the clock's delay to the core's synchronizers is several times the pins' own, so the synchronizers take each pin after the ``clk`` edge at the pins, within the window that the Dibbler-SHF interface gives in section Resets (figures in Physical flow, section Constraints). The cycle figures of the interface's sections Resets and Ring registers hold at the pins as section Resets states.
 
 While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests go low in the third cycle in which ``rst_n`` is low, the first whose commands and grants the core discards, and ``opd_valid`` in the fourth. Ring reads of the wait counters and ``BIST_STATUS`` return their reset values from 2 us after the reset began. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. After either reset, ``cmd_ready`` stays low until the core holds all four format profiles again, which takes at most 2 us after release. The register file must not return read data for a request granted before a core reset once ``rst_n`` has risen again.
 
@@ -641,9 +641,9 @@ Release 1.1 changes four behaviours that release 1.0 did not give as the Dibbler
      - low
    * - Delay from ``ring_rst_n`` to the core's synchronizer
      - bounded to 10 ns, which could shift the ring reset's cycle figures by up to ten cycles
-     - bounded to 400 ps, so the figures hold at the pins
+     - bounded to 400 ps, and sampled after the ``clk`` edge at the pins within the window of the Dibbler-SHF interface, section Resets
    * - Delay from ``rst_n`` to the core's synchronizer
      - bounded to one core period from the mean clock arrival, which could shift the core reset's cycle figures by one cycle
-     - bounded to 300 ps from the ``clk`` pin, so the figures hold at the pins
+     - bounded to 300 ps from the ``clk`` pin, and sampled after the ``clk`` edge at the pins within the window of the Dibbler-SHF interface, section Resets
 
 Release 1.1 has ten scan flops more than release 1.0 and one fewer, so chains 16 and 17 change length, and the top's chains are stitched again by location on the new placement. Take the order and polarity of every top chain from release 1.1's final netlist. No port, pin or outline changes, and the tile's views are release 1.0's.

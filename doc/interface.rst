@@ -345,13 +345,13 @@ Both resets are asserted asynchronously and synchronized in their own domain bef
      - both minimums
      - Both effects. The resets can be asserted and released in either order and at any phase of each other.
 
-The core's synchronizer takes ``ring_rst_n`` between 0.1 and 0.7 ns after each rising edge of ``clk`` at the pins, never before it, so the cycle figures for ``ring_rst_n`` on this page hold at the pins. A fall of ``ring_rst_n`` within 0.7 ns after an edge can count as if it came before that edge, so ``cmd_ready`` may drop one cycle earlier than the figure gives.
-
 While the core is in reset, ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low. ``cmd_ready`` and both requests are low from the third cycle in which ``rst_n`` is low, which is the first cycle whose ``cmd_valid`` and grants the core discards, and ``opd_valid`` is low from the fourth. A command taken or a request granted in the first two cycles is cleared with the rest of the core's state. After the release, ``cmd_ready`` stays low until the core holds all four profiles, and the requests stay low until the block has taken a command. While the ring is in reset, ``ring_out_valid`` is low and ring input is ignored. Neither reset accepts a transfer behind it.
 
 The operand collector must be reset together with ``rst_n``: its operand queue and its credit return must both be empty when ``rst_n`` rises, because the block then holds 16 credits. ``opd_credit`` is ignored while the core is in reset.
 
 The register file must not return read data for requests granted before a core reset once ``rst_n`` has risen again. The minimum reset length covers the two-cycle read return with margin.
+
+The core's synchronizers take ``rst_n`` and ``ring_rst_n`` between 0.2 and 0.6 ns after each rising edge of ``clk`` at the pins, and never before it. The cycle figures of both pins on this page therefore hold at the pins for a change that comes 0.6 ns or more after a rising edge. A change in the first 0.6 ns after an edge can count as if it came before that edge, and one in the first 0.2 ns always does, so a figure that counts from the change comes one cycle earlier. For a fall of ``rst_n`` these are the cycles from which ``cmd_ready``, ``rf0_req``, ``rf1_req`` and ``opd_valid`` are low and ``opd_credit`` is ignored. For a rise of ``rst_n`` they are the last cycle in which ``opd_credit`` is ignored and the third cycle after the rise, from which the credits and the wait counters count. For a fall of ``ring_rst_n`` they are the cycle from which ``cmd_ready`` is low and the cycles of section Ring registers.
 
 Requests that meet
 ------------------

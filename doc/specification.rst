@@ -153,7 +153,7 @@ Clocks, resets and modes
      - 10 ns
      - west edge
 
-The core clock is set by the register file's bank rate. ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each reset passes through a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, so every register of a domain enters and leaves reset on one timed edge. ``ring_rst_n`` also has a synchronizer in the core domain, through which the core sees a ring reset. All registers reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. A register is therefore cleared only at the edge that ends the first cycle whose inputs the reset discards, and ``cmd_ready``, ``rf0_req`` and ``rf1_req``, which come from such registers, are gated with the synchronized core reset itself, so that no handshake completes in that cycle. The paths from ``rst_n`` and ``ring_rst_n`` to the core's synchronizers are bounded so that the synchronizers never sample a pin before the ``clk`` edge at the pins, which keeps the interface's cycle figures for both resets. The minimum lengths and the effect of each reset alone are given in :doc:`interface`. The core reset's 16 cycles cover the two synchronizer cycles, the two-cycle read return and the seven pipeline stages.
+The core clock is set by the register file's bank rate. ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each reset passes through a two-flop synchronizer of its own domain before it reaches any register, for assertion as well as release, so every register of a domain enters and leaves reset on one timed edge. ``ring_rst_n`` also has a synchronizer in the core domain, through which the core sees a ring reset. All registers reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. A register is therefore cleared only at the edge that ends the first cycle whose inputs the reset discards, and ``cmd_ready``, ``rf0_req`` and ``rf1_req``, which come from such registers, are gated with the synchronized core reset itself, so that no handshake completes in that cycle. The paths from ``rst_n`` and ``ring_rst_n`` to the core's synchronizers are bounded to 300 and 400 ps. The bounds limit the pins' delays, but they leave out the clock's delay and so do not order a pin against ``clk``. The interface's cycle figures for both resets need the synchronizers to sample each pin after the ``clk`` edge at the pins. On the signed-off layout this holds, because the clock's delay to the synchronizers is several times the pins' own, and ``make checks`` measures the sampling window at every corner (Physical flow, section Constraints). The minimum lengths and the effect of each reset alone are given in :doc:`interface`. The core reset's 16 cycles cover the two synchronizer cycles, the two-cycle read return and the seven pipeline stages.
 
 In mode ``func``, ``scan_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1 and both clocks run at 100 MHz. Scan is full, with ASAP7's SDFH flip-flops, whose chains invert. A chain never mixes clock domains. Each tile has two chains, and the top joins them with its own flip-flops into longer chains, with a lockup latch wherever a chain passes between a tile and the top. Each ``scan_out`` is gated by ``scan_mode``. In ``scan_mode`` the reset synchronizers are bypassed. The tester holds ``rst_n`` and ``ring_rst_n`` high for the whole of scan shift, so no reset reaches a register while a chain is loaded or unloaded, and the shift mode's constraints hold both resets inactive. Every register with an enable is clock gated through ``shf_clock_gate``, whose test enable is ``scan_en``. A gated register that resets synchronously has the reset in its gate's enable, because otherwise its clock never ticks during reset and the register stays unknown.
 

@@ -46,3 +46,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 039-route-taps,e0a66e5,dibbler_shf,"run 038's tree balanced again with taps chosen by measured arrival on the global route; global route, setup repair and 1,260 hold delay cells (flow estimate in func); detailed routing started",-0.0018,-0.0033,0.0027,0,,,
 041-rebuild,628a9b8,dibbler_shf,"make release from an empty build folder: tile SIGNOFF PASS with --release; top repeats run 039 exactly through detailed routing (0 violations, 0 antenna), cell ECO running at this record's commit; timing is run 039's routed top (flow extraction, func)",-0.0396,-0.1525,-0.0066,0,0,,
 042-port-skew,4aeff65,dibbler_shf,"rebuild with the cell ECO that delays early port-register leaves from 35 ps: every sign-off item passes (port skew 40.0 ps at SS, was 51.5 ps); figures recorded; SIGNOFF PASS with the pending list emptied (c7a6a1d)",0.0298,0,0.0050,0,0,6098.5,
+043-reset-windows,2dd6918,dibbler_shf,"run 042's signed-off top read flat with sign-off's parasitics, one corner a session: rst_n and ring_rst_n sampled 259 to 495 ps after the clk edge at SS, TT and FF (reset_windows.tcl PASS, limit 0.2 to 0.6 ns); no layout change",,,,,,,

@@ -2,7 +2,7 @@
 
 Dibbler-SHF is the matrix-fragment shuffle unit of a data-center GPU's compute unit. It reads a 16x16 FP32 accumulator fragment from eight wave registers over two 1,024-bit register-file read ports, stages it in 16 single-port SRAM macros, moves its elements across lanes and row groups with a 64-in, 64-out element crossbar that is bit-sliced over eight hardened tiles, converts it to BF16 or FP8 (E4M3) with round to nearest even and saturation, and sends one 1,024-bit operand register per cycle to the matrix engine's operand collector. It is built in ASAP7 at 1.0 GHz.
 
-**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, gave SIGNOFF PASS at the top (files of commit c7a6a1d, empty pending list) and at the tile, and `check-layout`, `scan-flush` and `make checks` passed. Its figures are recorded in `runs/signoff.csv`. Release 1.1 is not released: sign-off with the release bars (`--release`) and the hand-off views have not run on this layout.**
+**Status: release 1.0 (commit a92e03f) is the last release made. Release 1.1 is a new implementation of the top with release 1.0's tile. In run 042 its layout, rebuilt from an empty build folder with the cell ECO of commit e485c6c, gave SIGNOFF PASS at the top (files of commit c7a6a1d, empty pending list) and at the tile, and `check-layout`, `scan-flush` and `make checks` passed. Its figures are recorded in `runs/signoff.csv`. In run 043 `make checks` passed again on that layout at commit 2dd6918, with its new check of where the core's synchronizers sample both reset pins. Release 1.1 is not released: sign-off with the release bars (`--release`) and the hand-off views have not run on this layout.**
 
 Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF interface specification:
 
@@ -10,7 +10,7 @@ Release 1.1 changes five places where release 1.0 departs from the Dibbler-SHF i
 - a BIST start or counter clear caught by either reset is lost, as the page states;
 - every SRAM macro's enables are held inactive in scan shift;
 - `cmd_ready`, `rf0_req` and `rf1_req` are low from the third cycle in which `rst_n` is low, the first cycle whose commands and grants the core discards;
-- both reset pins are bounded into the core's synchronizers (`rst_n` to 300 ps from the `clk` pin, `ring_rst_n` to 400 ps from `ring_clk`'s mean arrival), so that the page's cycle figures for the resets hold at the pins.
+- both reset pins' delays into the core's synchronizers are bounded (`rst_n` to 300 ps from the `clk` pin, `ring_rst_n` to 400 ps from `ring_clk`'s mean arrival). The bounds do not order a pin against the clock. On the signed-off layout the synchronizers take both pins 0.26 to 0.50 ns after the `clk` edge (run 043), within the page's window of 0.2 to 0.6 ns. A change of either pin in the first 0.6 ns after an edge can therefore move the page's cycle figures for the resets one cycle earlier, as the page states.
 
 These changes are in `rtl/`, `tb/`, `tests/scan/` and `constraints/`. They were first made as a functional ECO on release 1.0's routed top, but release 1.0's final top database is kept nowhere and the installed tools do not rebuild it (run 037), so the top is implemented anew. The ECO's patches, scripts, make targets (`flow/eco.mk`) and sign-off configuration with its `[frozen]` table stay in the tree, outside the build and CI, and run at commit ba0f210. Release 1.0 builds at commit a92e03f with `make release`. The tile's views still equal release 1.0's (`make tile-views` against `flow/shf_tile/views.sha256`).
 
@@ -59,6 +59,7 @@ Figures are from sign-off runs on the files of the commit named, recorded in `ru
 | `cmd_ready`, `rf0_req`, `rf1_req` with the core reset gates | 500 ps and 400 ps from the mean clock arrival | no gates in release 1.0 | met in sign-off's slack check, run 042; +153.8, +197.1, +191.5 ps at SS after the cell ECO's first pass (flow's extraction) | met |
 | `rst_n` into the core's synchronizer | 300 ps from the `clk` pin | one period from the mean arrival | met in sign-off's slack check, run 042; +203.2 ps at SS, +247.4 ps at FF after the cell ECO's first pass (flow's extraction) | met |
 | `ring_rst_n` into the core | 400 ps from `ring_clk`'s mean arrival | 10 ns | met in sign-off's slack check, run 042; +132.9 ps at SS after the cell ECO's first pass (flow's extraction) | met |
+| Where the core's synchronizers sample `rst_n` and `ring_rst_n` (interface, section Resets) | 0.2 to 0.6 ns after the `clk` edge at the pins | not measured | `rst_n` 263 to 495 ps, `ring_rst_n` 259 to 488 ps over SS, TT and FF, with sign-off's parasitics of run 042's layout, run 043 (`scripts/checks/reset_windows.tcl`) | met |
 | Top slew, port skew, clock slew | 0.32 ns, 50 ps, 60 ps | 0.3192 ns, 38.1 ps, 33.6 ps, runs/030 and 031 | 0.3164 ns, 40.0 ps (SS; 36.7 TT, 36.0 FF), 28.1 ps, run 042; sign-off of e49ef9e's build had read 51.5 ps | met |
 | Top equivalence, DRC, LVS, routing | every point, clean | met, runs/031 | every point proved equal, 0 DRC, LVS and routing faults, run 042 | met |
 | Static IR drop, tile, at the workload | 0.5% | 0.14% (VSS), runs/031 | the same tile | met |
@@ -104,10 +105,13 @@ The project's own scripts cover what the command does not measure:
 | Flat timing across the hierarchy, setup at SS and hold at SS and FF, and the worst port path of each interface | `scripts/checks/flat_timing.tcl` | `make checks` |
 | SLVT share of cells, at most 35% | `scripts/checks/vt_share.py` | `make checks` |
 | Skew and insertion delay at the port registers | `scripts/checks/port_clock.tcl` | `make checks` |
+| Where the core's synchronizers sample both reset pins, 0.2 to 0.6 ns after the `clk` edge | `scripts/checks/reset_windows.tcl` | `make checks` |
 | Utilization (the tile at 51 to 53% after placement), outline ratio, keep-out free of cells and of M1 to M7 shapes, pin edges, macro orientation, channels between tiles, routing layers, scan chains | `scripts/check_floorplan.py` | `make check-floorplan` (placed), `make check-layout` (final) |
 | Scan shift through every chain of the final netlists, with every SRAM enable at 0 in shift | `tests/scan/scan_flush.py` | `make scan-flush` |
 | Supplies and macro legality after placement | `flow/scripts/check_design.tcl` | in the flow |
 | The tile's views against the manifest of release 1.0's rebuilt views | `scripts/view_manifest.py` | `make tile-views` |
+
+`flat_timing.tcl` loads SS and FF in one session, and `port_clock.tcl` SS, TT and FF. In run 043 a session with several corners read `clk`'s arrivals at FF about 9 ps earlier than a session of FF alone and than sign-off's own FF report, and flat hold at FF read +3.0 ps where a copy of the script that loads FF alone read +5.0 ps on the same layout. The two scripts' TT and FF figures are therefore not sign-off's, and they have not been changed. `reset_windows.tcl` loads one corner in each session.
 
 `make test-checks`, `make test-view-manifest`, `make test-check-floorplan`, `make test-check-floorplan-tile` (a tile squeezed to 58%), `make test-check-design` and `make test-scan-flush` show each failing on a bad input. `make handoff` builds and reads back the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode) under `build/handoff`. Release run 031 built and read back every view of both levels, equal to runs 026 and 030's views apart from the SPEF files' date line and the GDS files' time stamps, and `make test-handoff` shows the read-back failing on damaged views. `make pictures` draws the routed layouts into `runs/`, and `make drop-map` the top's static drop from its last sign-off run (`runs/top_drop.png`), and `make tables` prints the timing by level, mode and corner and the top's power by group from the last sign-off runs. The SDC sets no slew limit on the clock tree, so no own check of it stands; sign-off holds clock pins to 60 ps at the typical corner. The bump-to-grid map is written by `scripts/bump_map.py`.
 
