@@ -125,4 +125,4 @@ The test command is:
 
     make ci
 
-It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 636 s at commit c7a6a1d, while the top's sign-off and own checks ran beside it on the same machine. `.ci/run` installs what it needs and calls it.
+It runs the reference model's tests, the check of the tile's view manifest on a damaged copy, the four-state check of control outputs after reset, sign-off's design and bench checks on both levels, the tile flow through global placement, sign-off's early checks on each level, and the floorplan checks. Coverage and mutants run only in the full sign-off runs. The steps run four at a time, and from a fresh clone with an empty HOME `.ci/run` passed in 495 s at commit d9a3b4d, with nothing else running on the machine. `.ci/run` installs what it needs and calls it.
